@@ -5,3 +5,30 @@
 set_global_routing_layer_adjustment M2 0.50
 set_global_routing_layer_adjustment M3 0.40
 set_global_routing_layer_adjustment M4-M7 0.20
+
+# SUPPLY OF KEPT CELLS
+# global_connect skips do-not-touch cells (ODB-0383). Trees built before the kept buffers were
+# joined in post_cts.tcl left their supply pins open, so those cells are joined here.
+set kept {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst isDoNotTouch]} {
+    lappend kept $inst
+    $inst setDoNotTouch 0
+  }
+}
+global_connect
+set open_pins 0
+foreach inst $kept {
+  $inst setDoNotTouch 1
+}
+foreach inst [[ord::get_db_block] getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr open_pins
+    }
+  }
+}
+if {$open_pins > 0} {
+  utl::error FLW 949 "$open_pins supply pins without a net"
+}
+utl::info FLW 949 "[llength $kept] kept cells joined to the supply, no supply pin open"

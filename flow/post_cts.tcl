@@ -260,6 +260,10 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # CLOCK BUFFERS KEPT
+# global_connect skips cells marked do-not-touch (ODB-0383), so the trunk and pads are joined to
+# the supply first.
+global_connect
+
 # Repair would swap trunk, pad and tree buffers to a faster threshold voltage and undo the balance
 # (167 of them went to SLVT in one run, and the skew rose from 66 to 108 ps). Every buffer that
 # drives a clock net is kept as it is. The clock gates stay free for their enable paths.
