@@ -19,7 +19,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
 
 .PHONY: synth floorplan place cts route finish stage-cts stage-grt stage-drt stage-finish stage-gds ci ci-flow early check-floorplan image clean-flow cases model-check
-.PHONY: placed-cells gating-share clock-tree four-state power-ratio scan-sim views signoff
+.PHONY: placed-cells gating-share clock-tree four-state power-ratio scan-sim stage-timing views signoff
 
 # FLOW STAGES
 synth:
@@ -96,6 +96,15 @@ power-ratio:
 
 scan-sim:
 	scripts/scan_shift_sim.sh --db $(DB) --reports $(REPORTS)
+
+# Setup and hold of a stage's database at TIMING_CORNER (SS, TT or FF), with the sign-off SDC.
+STAGE_DB ?= $(RESULTS)/5_1_grt.odb
+STAGE_SPEF ?=
+TIMING_CORNER ?= SS
+
+stage-timing:
+	RECON_ROOT=$(CURDIR) STAGE_DB=$(STAGE_DB) STAGE_SPEF=$(STAGE_SPEF) CORNER=$(TIMING_CORNER) \
+	  openroad -no_init -exit -threads 1 scripts/stage_timing.tcl
 
 # HAND-OFF VIEWS
 views:
