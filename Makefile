@@ -18,7 +18,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(VARIANT) \
 	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
 
-.PHONY: synth floorplan place cts route finish stage-cts stage-grt stage-drt stage-finish stage-gds ci ci-flow early check-floorplan image clean-flow cases model-check
+.PHONY: synth floorplan place cts route finish stage-cts stage-grt stage-drt stage-eco stage-finish stage-gds ci ci-flow early check-floorplan image clean-flow cases model-check
 .PHONY: placed-cells gating-share clock-tree four-state power-ratio scan-sim stage-timing views signoff
 
 # FLOW STAGES
@@ -52,6 +52,26 @@ stage-finish:
 	$(ORFS) do-finish
 stage-gds:
 	$(ORFS) do-gds
+
+# Timing ECO on the routed database of ECO_FROM with the sign-off command's parasitics, written as
+# the routed database of VARIANT; stage-finish and stage-gds then run on VARIANT.
+ECO_FROM ?= base
+ECO_PARASITICS ?= build/signoff-full/parasitics
+ECO_SETUP_MARGIN ?= 8
+ECO_HOLD_MARGIN ?= 4
+
+stage-eco:
+	test "$(VARIANT)" != "$(ECO_FROM)"
+	mkdir -p $(RESULTS)
+	rm -f $(RESULTS)/5_route.odb
+	cp $(FLOW_WORK)/results/asap7/recon/$(ECO_FROM)/5_route.odb $(RESULTS)/5_3_eco_start.odb
+	cp $(FLOW_WORK)/results/asap7/recon/$(ECO_FROM)/5_route.sdc $(RESULTS)/5_3_eco_start.sdc
+	cp $(FLOW_WORK)/results/asap7/recon/$(ECO_FROM)/1_2_yosys.v $(RESULTS)/1_2_yosys.v
+	cp $(FLOW_WORK)/results/asap7/recon/$(ECO_FROM)/clock_period.txt $(RESULTS)/clock_period.txt
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	  ECO_SPEF_SLOW=$(abspath $(ECO_PARASITICS))/SS.spef ECO_SPEF_FAST=$(abspath $(ECO_PARASITICS))/FF.spef \
+	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+	test -s $(RESULTS)/5_route.odb
 
 clean-flow:
 	rm -rf $(RESULTS) $(REPORTS) $(LOGS) $(FLOW_WORK)/objects/asap7/recon/$(VARIANT)

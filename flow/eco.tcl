@@ -1,0 +1,107 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_eco_start.odb 5_3_eco_start.sdc
+
+# GLOBAL ROUTE
+# Repair on a routed database takes the parasitics of changed nets from an incremental global
+# route, so the session needs global routes of its own. Without them repair_timing crashes on the
+# first resized cell.
+set block [ord::get_db_block]
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+source $::env(RECON_FLOW)/grt.tcl
+global_route -congestion_iterations 30 -verbose
+
+# SIGN-OFF PARASITICS
+# Each corner reads the sign-off command's own extraction, and the SDC is read again once the clocks
+# are propagated, so that the port budgets count from the mean arrival of the routed tree.
+set_propagated_clock [all_clocks]
+read_spef -corner slow $::env(ECO_SPEF_SLOW)
+read_spef -corner fast $::env(ECO_SPEF_FAST)
+set ::clock_tree_built 1
+source $::env(RECON_SDC)
+set_propagated_clock [all_clocks]
+report_tns -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# REPAIR
+remove_fillers
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+unset_dont_use [get_lib_cells */HB*]
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+
+# LEGALIZATION
+# Cells that the repair left alone are locked, so that only new and resized cells move.
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# INCREMENTAL ROUTE
+# Every net of a new or resized cell loses its wires and is routed again.
+set touched [dict create]
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+utl::info FLW 950 "[llength $changed] new or resized cells, [dict size $touched] nets routed again"
+detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+check_antennas
+
+# FILL AND SUPPLY
+filler_placement $::env(FILL_CELLS)
+check_placement
+set kept {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    lappend kept $inst
+    $inst setDoNotTouch 0
+  }
+}
+global_connect
+foreach inst $kept {
+  $inst setDoNotTouch 1
+}
+set open_pins 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr open_pins
+    }
+  }
+}
+if {$open_pins > 0} {
+  utl::error FLW 951 "$open_pins supply pins without a net"
+}
+
+write_db $::env(RESULTS_DIR)/5_route.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
