@@ -1,20 +1,16 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_eco_start.odb 5_3_eco_start.sdc
 
-# GLOBAL ROUTE
-# Repair on a routed database takes the parasitics of changed nets from an incremental global
-# route, so the session needs global routes of its own. Without them repair_timing crashes on the
-# first resized cell.
 set block [ord::get_db_block]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-source $::env(RECON_FLOW)/grt.tcl
-global_route -congestion_iterations 30 -verbose
 
 # SIGN-OFF PARASITICS
 # Each corner reads the sign-off command's own extraction, and the SDC is read again once the clocks
-# are propagated, so that the port budgets count from the mean arrival of the routed tree.
+# are propagated, so that the port budgets count from the mean arrival of the routed tree. Nets that
+# the repair changes are estimated from placement.
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 read_spef -corner slow $::env(ECO_SPEF_SLOW)
 read_spef -corner fast $::env(ECO_SPEF_FAST)
 set ::clock_tree_built 1
@@ -25,11 +21,18 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # REPAIR
+# On a routed design repair_timing takes changed nets' parasitics from global routes, which a
+# database read from disk lacks (RSZ-0074, or a crash in the router's callback). The routed test is
+# turned off, so that placement estimates serve the few changed nets.
+proc design_is_routed {args} {
+  return 0
+}
 remove_fillers
 set masters [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
+global_route -start_incremental
 unset_dont_use [get_lib_cells */HB*]
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
@@ -47,9 +50,7 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-global_route -start_incremental
 detailed_placement
-global_route -end_incremental
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
@@ -73,8 +74,8 @@ foreach net [dict values $touched] {
   }
 }
 utl::info FLW 950 "[llength $changed] new or resized cells, [dict size $touched] nets routed again"
-detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+global_route -end_incremental
+detailed_route -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
 check_antennas
 
 # FILL AND SUPPLY
