@@ -126,7 +126,10 @@ planned has no run or script defined yet.
        branch's own arrival and drives leaf clusters from cloned leaf gates
        without a tree: 465 ps of insertion and 44.3 ps of skew. The trunk
        from the southwest corner to the east taps alone needs 190 to 230 ps,
-       so insertion stays open
+       so insertion stays open. Routed and extracted (full-4), the tree
+       gives 452.3 ps of insertion and 67.1 ps of skew on core_clk, with
+       the taps ending between 410.6 and 452.3 ps in the order of their
+       distance from the clock entry.
    * - R11
      - The stage-2 column starts at 68% (84% with 10 um channels) because the
        transpose's collector, reader and SRAM registers, about 4,900 flops,

@@ -498,9 +498,10 @@ This table takes each figure from the run named beside it. A dash means the
 run has not been made. MULTS_PER_STAGE is 12 since the first synthesis,
 which gave 133,641 cells at 16 against the estimate of 54,000. At 12 the
 CTU limit is 9,191 cycles, and the worst CTU scaled to 16 multipliers must
-stay within 6,400. Power figures marked (est.) rest on the gate-level
-netlist after the stock clock tree of full-1, without wires, at the typical
-corner with the SRAMs left out.
+stay within 6,400. The figure marked (est.) rests on the gate-level
+netlist after the stock clock tree of full-1, without wires. The power
+ratios of full-4 use the routed netlist with its extracted wires. All
+power figures are at the typical corner with the SRAMs left out.
 
 ================================= ============= ================ ================= ==========================
 Figure                            Limit         Plan estimate    Measured          Run
@@ -512,20 +513,22 @@ Worst CTU scaled to 16 mult.      6,400         5,948            5,739          
 Latency by TU size, 4/8/16/32    none          see Throughput   32/56/171/1,112   ``latency``
 Synthesized cells at 16 mult.     156,000       54,000           133,641           synth-1
 Synthesized cells at 12 mult.     156,000       54,000           110,969           place-5
-Placed cells                      about 52,000  55,400 to 56,900 109,071           place-5, own script
+Placed cells                      about 52,000  55,400 to 56,900 121,405           full-4, own script
 Core utilization after placement  54% start     53.7%            55.6%             place-5
-Insertion delay, core_clk         350 ps        330 ps           465 ps            cts-4, own script
-Skew, all sinks, core_clk         80 ps         40 ps            44 ps             cts-4, own script
+Insertion delay, core_clk         350 ps        330 ps           452 ps            full-4, own script
+Skew, all sinks, core_clk         80 ps         40 ps            67 ps             full-4, own script
 Setup WNS, func, SS, placed       -44 ps        —                -202 ps           place-5, ideal clocks
 Hold WNS, func, FF and SS         0 or better   —                +2.9 ps           cts-4, placement wires
-Setup WNS, func, SS, global route 0             —                -4.1 ps           full-3, route estimate
-Hold WNS, func, FF, global route  0 or better   —                +6.7 ps           full-3, route estimate
-Clock-gated flops                 90% at least  about 99%        99.47%            place-5, own script
-SLVT share                        32% at most   —                21.21%            place-5, own script
+Setup WNS, func, SS, global route 0             —                +0.5 ps           full-4, route estimate
+Hold WNS, func, FF, global route  0 or better   —                +10.0 ps          full-4, route estimate
+Clock-gated flops                 90% at least  about 99%        99.47%            full-4, own script
+SLVT share                        32% at most   —                19.22%            full-4, own script
 Full-load power, standard cells   none          40 to 80 mW      18.4 mW (est.)    full-1 tree netlist
-Idle power / full load            15%           —                11.1% (est.)      full-1 tree netlist
-1080p60 power / full load         40%           22% to 30%       27.0% (est.)      full-1 tree netlist
-Static IR drop                    3% a rail     —                —                 ``signoff``
-Scan shift, 8 chains              pass          —                pass              trial stitch of place-1
+Setup WNS, func, SS, sign-off     0             —                -13.7 ps          full-4, ``signoff``
+Hold WNS, func and shift, FF      0 or better   —                -2.0 ps           full-4, ``signoff``
+Idle power / full load            15%           —                7.17%             full-4, own script
+1080p60 power / full load         40%           22% to 30%       24.05%            full-4, own script
+Static IR drop                    3% a rail     —                pass              full-4, ``signoff``
+Scan shift, 8 chains              pass          —                pass              full-4, own script
 Four-state reset                  pass          —                pass              own script
 ================================= ============= ================ ================= ==========================

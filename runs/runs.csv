@@ -13,3 +13,4 @@ cts-3,clock tree and repair,-9.8,-105,-37.9,,,,
 full-2,global route,-15.1,-227,24.5,0,,,
 cts-4,clock tree and repair,-0.2,-0.2,2.9,,,,
 full-3,detailed route second pass (stopped),-4.1,-17,24.5,0,3746,,
+full-4,sign-off run after detailed route,-13.7,-23.7,-2.0,0,0,18410,121405

@@ -7,57 +7,56 @@ west, returns the unfiltered reconstruction to the west for intra prediction,
 and sends deblocked samples east in CTU order. It holds nine SRAM macros: six
 line buffers, two transpose memories and one column buffer.
 
-![placement after the clock tree](runs/cts-3.png)
+![routed layout of full-4](runs/full-4.png)
 
 **Status: not signed off.** The RTL passes its testbench, coverage and
-mutant runs and is proposed for freeze at commit ef94da8. A clean rebuild
-(full-3) reproduces the placement, clock tree and global route of the
-earlier runs exactly, 4 ps short of setup at the slow corner on 15
-endpoints after global route, with hold met. Its detailed route reached
-3,746 markers after two passes and was stopped; GDS, the hand-off views and
-the full sign-off run are not done yet.
-A rebuilt clock tree (cts-4) brings insertion from 837 ps to 465 ps but
-has not been routed. The figures below name the run that made them and its
-commit; `runs/` holds the records.
+mutant runs and is proposed for freeze at commit ef94da8. full-4 is the
+first complete pass: the cts-4 tree, global and detailed routing with no
+marker left, fill, GDS, the hand-off views and the full sign-off run in
+both modes. The sign-off command passed 25 checks and failed three: slack
+(-13.7 ps setup at SS on 6 endpoints, -2.0 ps hold at FF on 4), one V1
+corner-spacing marker in the sampled DRC windows, and `rtl`, whose cause
+in synthesis is found and fixed for the next layout. Insertion delay
+(452 ps against 350 ps) and the cell count (121,405 placed cells against
+52,000) are the large misses. The figures below name the run that made
+them and its commit; `runs/` holds the records.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Bench on the RTL | every run passes | 16 of 16 items | `make ci`, a0e15aa |
-| Coverage of lines and branches | 90% each | 100% and 100% | `make ci`, 1a2796f |
-| Mutants | 26 of 30 and 14 of 20 caught | pass (30 of 30, 19 of 20), 1 survivor, argued equivalent | `make ci`, 67fc2c8 |
+| Bench on the RTL | every run passes | 16 of 16 items | full-4 sign-off run, 7a88271 |
+| Coverage of lines and branches | 90% each | 100% and 100% | full-4 sign-off run, 7a88271 |
+| Mutants | 26 of 30 and 14 of 20 caught | pass (30 of 30, 19 of 20), 1 survivor, argued equivalent | full-4 sign-off run, 7a88271 |
 | Worst CTU, `bench_max_ctu_cycles` | at most 9,191 | 7,652 (ctu32, 12 multipliers) | `make ci`, ef94da8 |
-| Worst CTU scaled to 16 multipliers | at most 6,400 | 5,739 | `make ci`, ef94da8 |
-| Synthesized cells (ceiling 1.5 x 104,000) | at most 156,000 | 110,969 | place-5, ef94da8 |
-| Placed cells against the plan | about 52,000 | 109,071 (miss) | place-5, ef94da8 |
+| Worst CTU scaled to 16 multipliers | at most 6,400 | 5,739 | full-4 sign-off run, 7a88271 |
+| Synthesized cells (ceiling 1.5 x 104,000) | at most 156,000 | 110,969 | full-4, 7a88271 |
+| Placed cells against the plan | about 52,000 | 121,405 on the routed database (miss) | full-4, 7a88271 |
 | Setup WNS after placement, SS, ideal clocks | at least -44 ps | -202 ps (miss) | place-5, ef94da8 |
-| Setup WNS after the tree and repair, SS | 0 | -9.8 ps, 3 endpoints (miss) | cts-3, 7502679 |
-| Hold WNS after the tree and repair | 0 | -37.9 ps (miss) | cts-3, 7502679 |
-| Setup WNS after global route and repair, SS | 0 | -4.1 ps, 15 endpoints (miss) | full-3, 5c6e63d |
-| Hold WNS after global route and repair, SS and FF | 0 | +24.5 ps and +6.7 ps | full-3, 5c6e63d |
-| Clock-gated flops | at least 90% | 99.47% | place-5, ef94da8 |
-| SLVT cells | at most 32% | 21.21% | place-5, ef94da8 |
-| Scan chains | 8, balanced, shifting | 8 of 2,345 or 2,346 flops, one lockup latch; shift simulation passes | place-5, ef94da8 (`make scan-sim`) |
-| Insertion delay, core_clk, all sinks | 350 ps | 837 ps (miss); 465 ps in cts-4, not routed | cts-3, 7502679; cts-4, 95fbee1 |
-| Skew, core_clk and axi_clk, all sinks | 80 ps | 73.2 ps and 38.1 ps; 44.3 ps and 24.2 ps in cts-4 | cts-3, 7502679; cts-4, 95fbee1 |
-| Port registers about the mean arrival | 44 ps | -6.5 to +15.5 ps | cts-3, 7502679 |
-| Idle power / full load | at most 15% | 11.1% (estimate: full-1 netlist after the tree, no wires) | `make power-ratio`, 1bfef95 |
-| 1080p60 power / full load | at most 40% | 27.0% (estimate, same) | `make power-ratio`, 1bfef95 |
-| Four-state reset simulation | no unknown control output | pass | `make ci`, 1a2796f |
-| TU latency, 4/8/16/32 (4x4 DST) | none stated | 32/56/171/1,112 (39) cycles | `latency` run, a0e15aa |
-| Equivalence, final against synthesized netlist | proved | 6 of 6 on the tree netlist | full-3, 5c6e63d |
-| Netlist against RTL (`rtl`) | proved | 6,305 of 18,520 next states fail (miss) | full-3, 5c6e63d |
-| Global route overflow | none | 0 | full-3, 5c6e63d |
-| Detailed route markers | none | 33,763 after the first pass, 3,746 after the second (run stopped) | full-3, bdac9b0 |
-| Static IR drop | 3% per rail | not measured | |
-| DRC, LVS, antennas | clean | not run | |
+| Setup and hold WNS after global route, SS | 0 | +0.5 ps and +16.0 ps | full-4, 7a88271 (`make stage-timing`) |
+| Hold WNS after global route, FF | 0 | +10.0 ps | full-4, 7a88271 (`make stage-timing`) |
+| Setup WNS, sign-off, func, SS | 0 | -13.7 ps, 6 endpoints, TNS -23.7 ps (miss) | full-4 sign-off run, 7a88271 |
+| Hold WNS, sign-off, func and shift, FF | 0 | -2.0 ps, 4 endpoints (miss) | full-4 sign-off run, 7a88271 |
+| Clock-gated flops | at least 90% | 99.47% | full-4, 7a88271 |
+| SLVT cells | at most 32% | 19.22% | full-4, 7a88271 |
+| Scan chains | 8, balanced, shifting | 8 of 2,345 or 2,346 flops, one lockup latch; shift simulation passes on the routed netlist | full-4, 7a88271 (`make scan-sim`) |
+| Insertion delay, core_clk, all sinks, routed | 350 ps | 452.3 ps (miss) | full-4, 7a88271 |
+| Skew, core_clk and axi_clk, all sinks, routed | 80 ps | 67.1 ps and 34.5 ps | full-4, 7a88271 |
+| Idle power / full load | at most 15% | 7.17% | full-4, 7a88271 (`make power-ratio`) |
+| 1080p60 power / full load | at most 40% | 24.05% | full-4, 7a88271 (`make power-ratio`) |
+| Four-state reset simulation | no unknown control output | pass | full-4, 7a88271 |
+| TU latency, 4/8/16/32 (4x4 DST) | none stated | 32/56/171/1,112 (39) cycles | full-4 sign-off run, 7a88271 |
+| Equivalence, final against synthesized netlist | proved | 6 of 6 | full-4 sign-off run, 7a88271 |
+| Netlist against RTL (`rtl`) | proved | 6,336 of 18,520 next states fail (miss); all 18,789 proved on the netlist of the changed synthesis, not yet laid out | full-4 sign-off run, 7a88271; synthesis only, 8f90faa |
+| Global route overflow | none | 0 | full-4, 7a88271 |
+| Detailed route markers, antennas | none | 0 and 0 | full-4, 7a88271 |
+| DRC | clean | 1 V1.S.2 marker in 113 of 561 windows (miss) | full-4 sign-off run, 7a88271 |
+| LVS, supply grid, static IR drop | pass | pass | full-4 sign-off run, 7a88271 |
 
 The power ratios come from the bench's idle, 1080p60 and workload runs on
-the gate-level netlist after the stock clock tree of full-1 (18.4 mW of
-standard cells at full load, typical corner, SRAMs left out), without
-wires; they are estimates until the routed netlist and its extracted
-parasitics exist.
+the routed netlist with its OpenRCX parasitics, at the typical corner with
+the SRAMs left out. The clock figures are taken at SS over all sinks with
+the SRAM clock pins, from the same parasitics.
 
 ## Tools
 
@@ -100,22 +99,25 @@ needs and calls it.
 | `make ci` | the test command above |
 | `make place`, `cts`, `route`, `finish` | the flow up to a stage, from a clean checkout |
 | `make stage-cts`, `stage-grt`, `stage-drt`, `stage-finish`, `stage-gds` | one stage from the saved database of the stage before |
+| `make stage-eco VARIANT=eco` | timing ECO on the routed database of `ECO_FROM` (default `base`) with the sign-off run's parasitics, written as the routed database of `VARIANT`; then `stage-finish` and `stage-gds` on that variant |
+| `make stage-timing STAGE_DB=... TIMING_CORNER=SS` | setup and hold of a stage's database with the sign-off SDC, from global-route parasitics or `STAGE_SPEF` |
 | `make signoff` | rebuilds to GDS, runs `signoff run`, the own scripts and `make views`, and fails if any step fails |
 | `make views` | GDS, abstract LEF, Liberty (SS, TT, FF, each corner in its own OpenROAD run), netlist, SPEF and SDC in `build/views/` |
 | `make placed-cells`, `gating-share`, `clock-tree`, `power-ratio`, `four-state`, `scan-sim`, `check-floorplan` | the own checks; `DB=` names the database |
 
-`make signoff` and `make views` have not yet run to the end, since no
-routed database exists.
+`make signoff` ran once to the end on full-4 (commit 7a88271): the views
+were written, and the step summary failed on the sign-off verdict, the
+placed-cell and clock-tree misses, and a crash of the floorplan check on
+routed wires, since fixed.
 
 ## What is open
 
-See `signoff/pending` and the last run records. In short: detailed routing
-to the end (about three hours at 13 threads), GDS, the
-hand-off views and the full sign-off run; insertion delay, 837 ps on the
-routed tree and 465 ps on the rebuilt one (cts-4) against 350 ps; the
-`rtl` check, where 314 RTL registers find no partner in the netlist; and
-the cell count, about twice the plan's 52,000. The interface says that the
-return never waits on the filter, but the `latency` run saw the return
-stall for about 10 cycles on a 16x16 chroma TU at the right picture edge
-while the deblocking unit sent its edge windows; the bench does not judge
-this yet.
+See `signoff/pending` and the last run records. In short: the timing
+misses of the sign-off run, left to the ECO stage; one DRC marker; the
+`rtl` check until a layout of the changed synthesis exists; insertion
+delay, 452 ps against 350 ps, set by the trunk from the southwest clock
+entry; and the cell count, about 2.3 times the plan's 52,000. The
+interface says that the return never waits on the filter, but the
+`latency` run saw the return stall for about 10 cycles on a 16x16 chroma
+TU at the right picture edge while the deblocking unit sent its edge
+windows; the bench does not judge this yet.
