@@ -3,16 +3,41 @@ read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
 # COARSE, EVERY MODULE KEPT
-synth -run :fine
+# The steps of synth are written out, so that every register of the RTL keeps a flop of its own name.
+# Every opt runs with -keepdc, which stops opt_merge joining registers that load the same value and
+# opt_dff replacing a register that loads a constant, since neither holds from an arbitrary start.
+# memory runs without memory_dff, which folds a FIFO's read pointer into the read port and lets
+# memory_map copy it back as an unnamed flop.
+yosys proc
+opt_expr -keepdc
+opt_clean
+check
+opt -nodffe -nosdff -keepdc
+fsm
+opt -keepdc
+wreduce -keepdc
+peepopt
+opt_clean
+alumacc
+share
+opt -keepdc
+
+# The window rows are mapped before memory, which would regroup them four to a word, so that the
+# flops keep the row and column of the RTL in their names.
+memory_collect */window_inverted
+memory_map */window_inverted
+memory -nordff
+opt_clean
 keep_hierarchy
-set synth_args [list {*}$::env(SYNTH_ARGS) -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
-synth -flatten -run coarse:fine {*}$synth_args
 
 # FINE
-synth -top $::env(DESIGN_NAME) -run fine: {*}$synth_args
+opt -fast -full -keepdc
+opt -full -keepdc
+techmap -map +/techmap.v -map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+opt -fast -keepdc
 chformal -remove
 delete {t:$print}
-opt -purge
+opt -purge -keepdc
 yosys rename -wire {t:$_*DFF*}
 
 # LEAF CLOCK GATES
