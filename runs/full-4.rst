@@ -110,7 +110,7 @@ cause has since been found in synthesis: ``memory_dff`` folded 23 read
 address registers into memory read ports, which ``memory_map`` then
 copied back as unnamed flops, memory widening regrouped the deblocking
 window rows from 12x64 to 3x256 bits, and ``opt_merge``/``opt_dff``
-merged equal and constant registers. The synthesis script is changed so
+merged equal and constant registers. The synthesis script is changed (commit 3802c29) so
 that none of this happens; the layout of this run is from the script
 before that change.
 

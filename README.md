@@ -47,7 +47,7 @@ them and its commit; `runs/` holds the records.
 | Four-state reset simulation | no unknown control output | pass | full-4, 7a88271 |
 | TU latency, 4/8/16/32 (4x4 DST) | none stated | 32/56/171/1,112 (39) cycles | full-4 sign-off run, 7a88271 |
 | Equivalence, final against synthesized netlist | proved | 6 of 6 | full-4 sign-off run, 7a88271 |
-| Netlist against RTL (`rtl`) | proved | 6,336 of 18,520 next states fail (miss); all 18,789 proved on the netlist of the changed synthesis, not yet laid out | full-4 sign-off run, 7a88271; synthesis only, 8f90faa |
+| Netlist against RTL (`rtl`) | proved | 6,336 of 18,520 next states fail (miss); all 18,789 proved on the netlist of the changed synthesis, not yet laid out | full-4 sign-off run, 7a88271; synthesis only, 3802c29 |
 | Global route overflow | none | 0 | full-4, 7a88271 |
 | Detailed route markers, antennas | none | 0 and 0 | full-4, 7a88271 |
 | DRC | clean | 1 V1.S.2 marker in 113 of 561 windows (miss) | full-4 sign-off run, 7a88271 |
