@@ -148,11 +148,48 @@ through a method that ``dbWire`` does not have. It now uses the wire decoder
 and passes on ``6_final.odb``; with M7 added to the barred layers it fails
 with 773 nets.
 
+Timing ECO
+----------
+
+``make stage-eco VARIANT=eco`` (``flow/eco.tcl``) reads ``5_route.odb``
+with the sign-off run's own SS and FF extraction, and repairs with margins
+of 8 ps for setup and 4 ps for hold. Before repair the session reproduced
+the sign-off figures exactly (TNS -23.7 ps, setup -13.7 ps, hold -2.0
+ps):
+
+::
+
+   [INFO RSZ-0094] Found 13 endpoints with setup violations.
+       final |  0 |  20 |  1 |  0 |  2 | +0.0% |  8.231 | ...
+   [INFO RSZ-0046] Found 20 endpoints with hold violations.
+       final |  0 |  18 |  0 | +0.0% |  4.153 |  0.000 | u_out_port/spare_data[6]$_DFFE_PP_/D
+   [INFO RSZ-0032] Inserted 18 hold buffers.
+   [INFO FLW-0950] 36 new or resized cells, 90 nets routed again
+
+Four attempts stopped on the tool before a routed database was written:
+
+- ``repair_timing`` on a routed design takes the parasitics of changed nets
+  from global routes, which a database read from disk lacks (RSZ-0074).
+- After a full ``global_route``, which routed no net because every net
+  already had wires, the router's callback crashed on the first resized
+  cell (signal 11 in ``GRouteDbCbk::instItermsDirty``).
+- With the routed test turned off, so that placement estimates serve the
+  changed nets, repair passed, and ``detailed_route`` refused the
+  deprecated layer options (DRT-0509).
+- The fourth reached detailed routing and stopped 7 minutes into the first
+  pass with ``DRT-1231 Pin u_deblock/u_release/data[45]$_DFFE_PP_/SI does
+  not have access point``, a pin that the ECO had not touched.
+
+The stage now also routes again the nets of every cell within 3 um of a
+changed one (commit 2a2a448). That run was started; its result is not part
+of this record.
+
 What is still open
 ------------------
 
-- Timing: 6 setup endpoints (-13.7 ps) and 4 hold endpoints (-2.0 ps),
-  handed to the ECO stage.
+- Timing: 6 setup endpoints (-13.7 ps) and 4 hold endpoints (-2.0 ps).
+  The ECO's repair meets both on the sign-off parasitics, but its routed
+  database, GDS and sign-off run do not exist yet.
 - DRC: one V1 corner-spacing marker in the sampled windows.
 - ``rtl``: this layout predates the synthesis fix.
 - Insertion delay 452 ps against 350 ps, and 121,405 placed cells against
