@@ -59,7 +59,6 @@ ECO_FROM ?= base
 ECO_PARASITICS ?= build/signoff-full/parasitics
 ECO_SETUP_MARGIN ?= 8
 ECO_HOLD_MARGIN ?= 4
-ECO_NEIGHBOR_UM ?= 3
 
 stage-eco:
 	test "$(VARIANT)" != "$(ECO_FROM)"
@@ -71,7 +70,7 @@ stage-eco:
 	cp $(FLOW_WORK)/results/asap7/recon/$(ECO_FROM)/clock_period.txt $(RESULTS)/clock_period.txt
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	  ECO_SPEF_SLOW=$(abspath $(ECO_PARASITICS))/SS.spef ECO_SPEF_FAST=$(abspath $(ECO_PARASITICS))/FF.spef \
-	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_NEIGHBOR_UM=$(ECO_NEIGHBOR_UM)
+	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
 	test -s $(RESULTS)/5_route.odb
 
 clean-flow:

@@ -57,26 +57,9 @@ foreach inst $locked {
 check_placement -verbose
 
 # INCREMENTAL ROUTE
-# Every net of a new or resized cell loses its wires and is routed again. So do the nets of cells
-# within ECO_NEIGHBOR_UM of one: detailed routing stopped on a neighbor's untouched pin with no
-# access point left (DRT-1231) when only the changed cells' nets were routed again.
-set margin [expr {int($::env(ECO_NEIGHBOR_UM) * [$block getDbUnitsPerMicron])}]
-set rerouted $changed
-foreach inst $changed {
-  set box [$inst getBBox]
-  set x0 [expr {[$box xMin] - $margin}]
-  set y0 [expr {[$box yMin] - $margin}]
-  set x1 [expr {[$box xMax] + $margin}]
-  set y1 [expr {[$box yMax] + $margin}]
-  foreach other [$block getInsts] {
-    set near [$other getBBox]
-    if {[$near xMax] >= $x0 && [$near xMin] <= $x1 && [$near yMax] >= $y0 && [$near yMin] <= $y1} {
-      lappend rerouted $other
-    }
-  }
-}
+# Every net of a new or resized cell loses its wires and is routed again.
 set touched [dict create]
-foreach inst [lsort -unique $rerouted] {
+foreach inst $changed {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
