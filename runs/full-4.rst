@@ -180,9 +180,13 @@ Four attempts stopped on the tool before a routed database was written:
   pass with ``DRT-1231 Pin u_deblock/u_release/data[45]$_DFFE_PP_/SI does
   not have access point``, a pin that the ECO had not touched.
 
-The stage now also routes again the nets of every cell within 3 um of a
-changed one (commit 2a2a448). That run was started; its result is not part
-of this record.
+A fifth attempt also routed again the nets of every cell within 3 um of a
+changed one (4,802 nets, commit 2a2a448) and stopped with the same
+DRT-1231 on the same pin after 13 minutes of pin access and 4 of routing.
+The pin's own access, not its wires, is the cause, most likely a new or
+resized cell beside the flop; the change was reverted. Next: find the
+cell next to ``u_deblock/u_release/data[45]`` and keep it off that pin
+before routing.
 
 What is still open
 ------------------
