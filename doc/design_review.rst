@@ -128,8 +128,8 @@ planned has no run or script defined yet.
        from the southwest corner to the east taps alone needs 190 to 230 ps,
        so insertion stays open. Routed and extracted (full-4), the tree
        gives 452.3 ps of insertion and 67.1 ps of skew on core_clk, with
-       the taps ending between 410.6 and 452.3 ps in the order of their
-       distance from the clock entry.
+       the taps ending between 410.6 ps (tap 2_1) and 452.3 ps (tap 3_0,
+       the east end) and the padded near taps at 429.6 to 437.3 ps.
    * - R11
      - The stage-2 column starts at 68% (84% with 10 um channels) because the
        transpose's collector, reader and SRAM registers, about 4,900 flops,

@@ -138,8 +138,9 @@ views               pass    GDS, LEF, Liberty SS/TT/FF, netlist, SPEF, SDC
 
 The clock figures come from ``6_final.spef`` (OpenRCX) at SS over all sinks
 with the SRAM clock pins. By tap, core_clk ends between 410.6 ps (tap 2_1)
-and 452.3 ps (tap 3_0, the far east column), so the tree's latency follows
-the trunk's length, as R10 of the design review expected. The power ratios
+and 452.3 ps (tap 3_0, the far east column), and the padded near taps end
+at 429.6 to 437.3 ps, so the insertion is set by the trunk to the east
+column, as R10 of the design review expected. The power ratios
 use the bench's idle, 1080p60 and workload runs on ``6_final.v`` with the
 same parasitics, at TT, SRAMs left out.
 
