@@ -154,7 +154,7 @@ Timing ECO
 
 ``make stage-eco VARIANT=eco`` (``flow/eco.tcl``) reads ``5_route.odb``
 with the sign-off run's own SS and FF extraction, and repairs with margins
-of 8 ps for setup and 4 ps for hold. Before repair the session reproduced
+of 8 ps for setup and 4 ps for hold. Before repair the OpenROAD run reproduced
 the sign-off figures exactly (TNS -23.7 ps, setup -13.7 ps, hold -2.0
 ps):
 
