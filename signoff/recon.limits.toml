@@ -76,3 +76,10 @@ max = 6400
 [[goal]]
 figure = "bench_max_ctu_cycles"
 max = 9191
+
+# OUTLINE
+# The 54% starting utilization of the frozen netlist gives a die of 321.30 x 161.73 um
+# (51,964 um2); the ceiling rounds it up to the next 100 um2.
+[[goal]]
+figure = "die_area_um2"
+max = 52000
