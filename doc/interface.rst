@@ -233,8 +233,19 @@ TU sends two beats: beat k holds row 2k in lanes 0 to 3 and row 2k+1 in lanes
 4 to 7.
 
 ``rec_*`` returns the reconstruction, ``Clip1(pred + residual)``, in exactly
-the order and grouping of the prediction beats. The return runs ahead of
-deblocking, so intra prediction upstream never waits on the filter.
+the order and grouping of the prediction beats. The return runs ahead of the
+filter, but each return beat leaves on the same edge as its copy into the
+deblocking unit's sample queue, so ``rec_valid`` stays low while that queue is
+full. The queue drains as the filter's windows release strip rows, and a
+16x16 or larger TU at the right picture edge waits longest, for the edge
+window. With ``out_ready`` high, a return beat that is owed (its prediction
+beat and its TU's block-info beat have moved, and every earlier return beat
+has left) waits at most 64 cycles inside a picture. The first TU of a picture
+can also wait until the previous picture's last output beat has left, and at
+most 64 cycles after it. Stalls on ``out_ready`` add to both. The bound holds
+for TUs without coefficients. A coded TU's return also waits for its residual,
+whose latency the plan gives by TU size. The rates in the plan are measured
+with these waits included.
 
 Output beats
 ------------

@@ -48,12 +48,19 @@ out.hex      95      expected output beats, ``{out_pos[30:0], out_data[63:0]}``
 
 A picture's beats end where the next picture's begin.
 
+The cases of the long regressions (below) are described instead by a
+``case.json`` in their folder: picture size, seed, content style, chroma QP
+offsets and slices. ``model/regress.py`` writes their beat files from it, with
+the same header line naming the generator.
+
 Runs
 ----
 
 The bench has at most twelve runs, selected by plusargs, and all of them
 together take under 40 seconds on the RTL. Each run prints ``BENCH PASS`` as
-its last line, or ``BENCH FAIL`` with the reason.
+its last line, or ``BENCH FAIL`` with the reason. Every run also measures the
+longest return stall (see Return stall) and prints it as
+``FIGURE return_stall_max``.
 
 ============== ================================ ==================================================
 Run            Case                             Checks
@@ -87,6 +94,101 @@ Run            Case                             Checks
 ``ctu_cycles`` is the sustained rate: the cycles between the acceptance of
 the CTU beats of the second and of the last CTU of the run, divided by the
 number of CTUs between them, with every input valid and every output ready.
+
+Long regressions
+----------------
+
+Two more runs take full-size pictures through the same bench and checks. They
+are too long for CI, so ``make regress`` runs them. It generates both cases
+with the model into its build folder (``REGRESS_BUILD``, by default
+``build/regress``), builds the bench with Verilator, selects each run with
+``+test`` and ``+cases``, and fails unless both end in ``BENCH PASS``.
+
+============= ========== ===== ================================================ ========
+Run           Picture    CTUs  Content                                          Run time
+============= ========== ===== ================================================ ========
+``wide_rows`` 3840x192   180   three CTU rows at the full line-buffer width,    12 s
+                                a slice per CTU row with its own offsets,
+                                chroma QP offsets 2 and -3
+``full_hd``   1920x1080  510   a whole picture with a last CTU row of 56        35 s
+                                lines, a second slice from CTU 240
+============= ========== ===== ================================================ ========
+
+Run times are wall-clock for the simulation alone, one thread each. The
+target also spends about 37 s building the bench and 13 s and 31 s generating
+the two cases.
+
+* The ``wide_rows`` files (13 MB) are committed, and ``make regress``
+  generates them again and compares them with the committed copy.
+* The ``full_hd`` files would take 35 MB, so only its ``case.json`` is
+  committed and the beat files exist in the build folder alone.
+
+Both runs match the model in every beat: 138,240 and 388,800 return beats,
+184,704 and 520,560 output beats. They take 896,141 and 2,545,531 cycles,
+about 4,980 cycles a CTU. Both pass, and their longest return stalls are 43
+and 55 edges (see Return stall). With one
+sample bit of output beat 150,000 of ``wide_rows`` changed, the run stops with
+``BENCH FAIL output beat 150000``.
+
+Return stall
+------------
+
+The interface (Prediction and reconstruction beats) bounds how long the
+return may withhold a beat that it owes. Inside a picture the bound runs from
+the time the beat is owed. For the first TU of a picture it runs from the
+later of that time and the previous picture's last output beat. Stalls on
+``out_ready`` add to both. We judge this in every run.
+
+* A return beat is owed from the first ``core_clk`` edge after both its
+  prediction beat and the block-info beat of its TU have moved, once every
+  earlier return beat has moved. A coded TU also waits on the transform, whose
+  pace the interface leaves open, so the beats of coded TUs are never owed.
+* An edge is counted when a beat is owed, ``rec_valid`` is 0 and
+  ``rec_ready`` is 1, and the edge is not an output stall (``out_valid`` 1
+  and ``out_ready`` 0). Every output stall edge thus adds one edge to the
+  bound, whichever beat the output holds.
+* For the beats of the first TU of every picture but the first, counting
+  starts on the edge after the one that takes the previous picture's last
+  output beat (``out_valid`` and ``out_ready`` with ``last`` set).
+* An edge with ``rec_valid`` at 1 ends the stall. An owed edge that is not
+  counted neither counts nor ends it.
+* The run fails when a stall has more counted edges than the interface's
+  bound, which the bench holds in the single parameter
+  ``RETURN_STALL_LIMIT``. The message names the return beat, its TU and
+  picture, and the last counted edge.
+
+Every run stays within the bound. The figures below are the
+``FIGURE return_stall_max`` lines of
+``signoff run signoff/recon.toml --only design,bench`` for the twelve runs
+and of ``make regress`` for the last two.
+
+============= ======= =============================================================
+Run           Longest Where
+============= ======= =============================================================
+``ctu32``     47      Cb 16x16 TU at (16, 0) of its CTU
+``ctu4``      28      luma 4x4 TU at (48, 24)
+``workload``  50      Cb 16x16 TU at (16, 16)
+``stalls``    19      Cb 16x16 TU at (16, 0)
+``resets``    37      Cr 8x8 TU at (16, 24)
+``pictures``  42      Cr 8x8 TU at (24, 8) in the third picture
+``wide``      39      luma 4x4 TU at (36, 4)
+``edges``     46      Cr 8x8 TU at (24, 0)
+``order``     50      Cb 16x16 TU at (16, 0)
+``idle``      0
+``partial``   49      Cr 8x8 TU at (24, 8)
+``latency``   18      Cb 16x16 TU at (16, 0), the right half of a CTU at the right
+                      picture edge
+``wide_rows`` 43      luma 4x4 TU at (36, 4)
+``full_hd``   55      luma 4x4 TU at (4, 4)
+============= ======= =============================================================
+
+Two rules change these figures. In ``pictures`` the third return beat of
+the third picture's first TU is owed for 153 edges, because the deblocking
+unit first finishes the second picture, and only 3 of them come after that
+picture's last output beat. In ``stalls`` the longest stall is 26 edges when
+output stall edges are counted as well. With ``RETURN_STALL_LIMIT`` set to
+10, ``pictures`` ends in ``BENCH FAIL return beat owed for 42 counted edges
+at return beat 5082``.
 
 Threshold tables
 ----------------
@@ -189,3 +291,32 @@ Two control mutants of the sign-off draw survived the eleven runs before
   upstream then restarts from a ``PICTURE`` beat. Only a component value of 3
   or a chroma TU without its luma TU could tell the mutant apart, and neither
   is a legal input. All twelve runs pass with the mutant.
+
+A proof in ``tests/formal`` backs this argument, and ``make formal`` runs it
+(``FORMAL_BUILD``, by default ``build/formal``). The script derives the mutant
+from the RTL by changing that one condition, and fails if it does not find it
+exactly once. A miter holds the command reader and the mutant, both from a
+start of zeros with reset in the first cycle, and asserts that every output of
+the two is equal in every cycle.
+
+* The commands that the reader takes keep the beat order. After a reset the
+  first is a ``PICTURE``. Between groups a ``PICTURE``, a ``CTU`` or the luma
+  TU that opens a group may follow. A group is a luma TU of 8x8 or larger,
+  then a Cb and a Cr TU of half its size, then one, four or sixteen ``EDGE``
+  commands, or four 4x4 luma TUs in z-order, a 4x4 Cb and Cr TU and one
+  ``EDGE``.
+* Block positions, QP, flags, reset and the reader's other inputs
+  (``tu_pop``, ``engine_idle``, ``group_free``) are free.
+
+``abc pdr`` proves the miter in about 5 seconds. Without the beat-order
+assumption the same miter fails at step 4, where a 32x32 Cb TU is the first
+command after reset. A cover run under the assumption reaches a whole group
+of 4x4 TUs, the Cr TU of a 32x32 group and the last ``EDGE`` of a 16x16
+group, so the assumption leaves whole groups through. The script passes only
+on all three outcomes.
+
+The proof starts at the reader's command input. Between the block-info port
+and that input, the port buffer, the info decoder's queue and the deblocking
+unit's command queue keep the beat order and drop only ``SLICE`` beats and
+unknown kinds. That part rests on the RTL's queues and on the bench runs, and
+is not proved.

@@ -3,13 +3,13 @@
 module recon_tb;
 
   // LIMITS
-  localparam int MAX_BLK = 65536;
-  localparam int MAX_COEF = 131072;
-  localparam int MAX_PRED = 65536;
-  localparam int MAX_OUT = 131072;
+  localparam int MAX_BLK = 131072;
+  localparam int MAX_COEF = 1048576;
+  localparam int MAX_PRED = 524288;
+  localparam int MAX_OUT = 1048576;
   localparam int MAX_PICTURES = 16;
   localparam int MAX_CTUS = 8192;
-  localparam int MAX_TUS = 8192;
+  localparam int MAX_TUS = 65536;
   localparam int MAX_LINES = 4096;
   localparam int MAX_COLUMNS = 3840;
   localparam longint NEVER = 64'h1000_0000_0000_0000;
@@ -19,6 +19,7 @@ module recon_tb;
   localparam int PARTIAL_CTU_CYCLES = 36765;     // 1080p60 at 1.125 GHz
   localparam real IDLE_WINDOW_NS = 20000.0;
   localparam longint UNCODED_GAP = 256;          // cycles before the prediction of an uncoded TU in the latency run
+  localparam int RETURN_STALL_LIMIT = 64;        // counted edges that an owed return beat may wait
 
   // REGISTER MAP
   localparam logic [11:0] ADDR_CONTROL = 12'h000;
@@ -210,6 +211,15 @@ module recon_tb;
   real idle_start_ns;
   real idle_end_ns;
 
+  // RETURN STALL
+  // The return beat owed is the oldest one not yet moved, once its prediction beat and the block-info beat of its TU
+  // have moved and the TU is uncoded. Coded TUs also wait on the transform, whose pace the interface leaves open, so
+  // they are not judged.
+  int return_stall;                              // counted stall edges of the owed beat so far
+  int return_stall_max;
+  int return_stall_beat;
+  longint return_stall_cycle;                    // last counted edge of the longest stall
+
   // TU TABLE
   // Beat ranges of every TU from its block-info beat, for the latency figures and the spacing of the latency run.
   localparam logic [1:0] KIND_DCT = 2'd0;
@@ -222,6 +232,8 @@ module recon_tb;
   bit tu_coded [MAX_TUS];
   bit tu_luma [MAX_TUS];
   int blk_tu [MAX_BLK];                          // TU of a block-info beat, -1 for other kinds
+  int tu_blk [MAX_TUS];
+  int tu_picture [MAX_TUS];
   int tu_first_pred [MAX_TUS];
   int tu_last_pred [MAX_TUS];
   int tu_last_coef [MAX_TUS];
@@ -394,10 +406,12 @@ module recon_tb;
     int coef_position;
     int pred_position;
     int side;
+    int picture;
     logic [31:0] beat;
     coef_position = 0;
     pred_position = 0;
     tu_count = 0;
+    picture = 0;
     for (int p = 0; p <= picture_count; p++) begin
       picture_tu_start[p] = 0;
     end
@@ -407,6 +421,7 @@ module recon_tb;
       for (int p = 1; p < picture_count; p++) begin
         if (i == picture_blk_start[p]) begin
           picture_tu_start[p] = tu_count;
+          picture = p;
         end
       end
       if (beat[31:28] != 4'd4) begin
@@ -422,6 +437,8 @@ module recon_tb;
       tu_coded[tu_count] = beat[6];
       tu_luma[tu_count] = beat[27:26] == 2'd0;
       blk_tu[i] = tu_count;
+      tu_blk[tu_count] = i;
+      tu_picture[tu_count] = picture;
       tu_first_pred[tu_count] = pred_position;
       for (int k = 0; k < side * side / 8 && pred_position < MAX_PRED; k++) begin
         pred_owner[pred_position] = tu_count;
@@ -479,6 +496,7 @@ module recon_tb;
     coef_fire = 1'b0;
     pred_fire = 1'b0;
     blk_hold_tu = -1;
+    return_stall = 0;
     pictures_started = restart;
     status_base = restart;
     pictures_checked = restart;
@@ -612,6 +630,53 @@ module recon_tb;
     return 1'b1;
   endfunction
 
+  // RETURN OWED
+  function automatic bit return_owed();
+    int tu;
+    if (rec_index >= pred_index || rec_index >= pred_count) begin
+      return 1'b0;
+    end
+    tu = pred_owner[rec_index];
+    return !tu_coded[tu] && tu_blk[tu] < blk_index;
+  endfunction
+
+  // RETURN STALL COUNTING
+  // The first TU of a picture may wait for the last output beat of the picture before, so its count starts on the
+  // edge after that beat. An edge with out_valid 1 and out_ready 0 is an output stall and is not counted.
+  function automatic bit return_counted();
+    int tu;
+    int picture;
+    tu = pred_owner[rec_index];
+    picture = tu_picture[tu];
+    if (!rec_ready || (out_valid && !out_ready)) begin
+      return 1'b0;
+    end
+    return picture == 0 || tu != picture_tu_start[picture] || cycle >= picture_done_cycle[picture - 1];
+  endfunction
+
+  // RETURN STALL VERDICT
+  task automatic return_stall_verdict();
+    logic [31:0] beat;
+    string where;
+    string first;
+    int tu;
+    where = "";
+    if (return_stall_max > 0) begin
+      tu = pred_owner[return_stall_beat];
+      beat = blk_mem[tu_blk[tu]];
+      first = tu == picture_tu_start[tu_picture[tu]] ? " first TU" : "";
+      where = $sformatf(" at return beat %0d (TU %0d, picture %0d%s, component %0d, %0dx%0d at (%0d, %0d) in its CTU, edge %0d)",
+                        return_stall_beat, tu, tu_picture[tu], first, beat[27:26], 4 << beat[25:24], 4 << beat[25:24],
+                        4 * beat[23:20], 4 * beat[19:16], return_stall_cycle);
+    end
+    $display("longest return stall %0d edges%s", return_stall_max, where);
+    $display("FIGURE return_stall_max %0d", return_stall_max);
+    if (return_stall_max > RETURN_STALL_LIMIT) begin
+      fail($sformatf("return beat owed for %0d counted edges%s, limit %0d", return_stall_max, where,
+                     RETURN_STALL_LIMIT));
+    end
+  endtask
+
   // CORE STEP
   // Runs at every falling edge of core_clk. The bench changes its inputs only here and judges the
   // handshake of the coming rising edge from values that are stable around it.
@@ -690,6 +755,19 @@ module recon_tb;
     out_fire = out_valid && out_ready;
     if (blk_fire || coef_fire || pred_fire || rec_fire || out_fire) begin
       last_move_cycle = cycle;
+    end
+
+    // return stall
+    // An edge that is not counted does not end the stall either.
+    if (rec_valid || !return_owed()) begin
+      return_stall = 0;
+    end else if (return_counted()) begin
+      return_stall++;
+      if (return_stall > return_stall_max) begin
+        return_stall_max = return_stall;
+        return_stall_beat = rec_index;
+        return_stall_cycle = cycle;
+      end
     end
 
     // TU ends
@@ -1450,6 +1528,10 @@ module recon_tb;
     first_blk_watch = 1'b0;
     first_blk_offer_cycle = 0;
     blk_hold_tu = -1;
+    return_stall = 0;
+    return_stall_max = 0;
+    return_stall_beat = 0;
+    return_stall_cycle = 0;
     ctus_accepted = 0;
     partial_started = 1'b0;
     partial_start_cycle = 0;
@@ -1503,7 +1585,7 @@ module recon_tb;
     end
     case (test_name)
       "ctu32", "ctu4", "workload", "stalls", "resets", "pictures", "wide", "edges", "order", "idle", "partial",
-      "latency": ;
+      "latency", "wide_rows", "full_hd": ;
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     run_ctu_rate = test_name == "ctu32" || test_name == "ctu4" || test_name == "workload";
@@ -1629,6 +1711,7 @@ module recon_tb;
       $display("FIGURE partial_start_ns %0.3f", partial_start_ns);
       $display("FIGURE partial_end_ns %0.3f", partial_start_ns + real'(ctu_count * PARTIAL_CTU_CYCLES) * period_ns);
     end
+    return_stall_verdict();
     if (!failed) begin
       $display("BENCH PASS");
     end
