@@ -39,7 +39,8 @@ started=$(date +%s)
 VIEWS_DB=$db VIEWS_OUT=$out openroad -no_init -exit -threads "$threads" -log "$out/work/extract.log" \
   scripts/views_extract.tcl > /dev/null 2>&1 || fail "abstract or extraction failed, see $out/work/extract.log"
 elapsed "abstract and extraction" "$started"
-echo "note: the platform's extraction rules hold one corner, so recon.spef serves the slow, typical and fast models"
+cp "$out/recon_ss.spef" "$out/recon_ff.spef"
+echo "note: the platform's extraction rules hold one corner, so recon_ss.spef and recon_ff.spef are the same extraction"
 
 # TIMING MODELS
 # write_timing_model counts the input driver into every arc from a port, the clock ports too, so the
@@ -52,9 +53,12 @@ removed=$(($(wc -l < constraints/recon_func.sdc) - $(wc -l < "$model_sdc")))
 # One OpenROAD run a corner, so no model takes another corner's clock-to-output.
 started=$(date +%s)
 sessions=
+# The typical model takes the slow SPEF, which is the same extraction as the fast one.
 for corner in SS TT FF; do
   name=$(echo "$corner" | tr 'A-Z' 'a-z')
-  env -u RECON_SCAN_FREE VIEWS_DB="$db" VIEWS_SPEF="$out/recon.spef" VIEWS_SDC="$model_sdc" VIEWS_CORNER=$corner \
+  spef=$out/recon_ss.spef
+  [ "$corner" != FF ] || spef=$out/recon_ff.spef
+  env -u RECON_SCAN_FREE VIEWS_DB="$db" VIEWS_SPEF="$spef" VIEWS_SDC="$model_sdc" VIEWS_CORNER=$corner \
     VIEWS_LIB="$out/recon_$name.lib" openroad -no_init -exit -threads 1 -log "$out/work/timing_$name.log" \
     scripts/views_timing.tcl > /dev/null 2>&1 &
   sessions="$sessions $name:$!"
@@ -73,7 +77,7 @@ echo "note: the SRAM macros have typical views only, so their arcs in the slow a
 # CHECK
 missing=0
 printf "%-18s %14s\n" view bytes
-for view in recon.gds recon.lef recon.v recon.spef recon_ss.lib recon_tt.lib recon_ff.lib recon_func.sdc recon_shift.sdc; do
+for view in recon.gds recon.lef recon.v recon_ss.spef recon_ff.spef recon_ss.lib recon_tt.lib recon_ff.lib recon_func.sdc recon_shift.sdc; do
   if [ -s "$out/$view" ]; then
     printf "%-18s %14d\n" "$view" "$(stat -c %s "$out/$view")"
   else
@@ -82,4 +86,9 @@ for view in recon.gds recon.lef recon.v recon.spef recon_ss.lib recon_tt.lib rec
   fi
 done
 [ "$missing" -eq 0 ] || fail "$missing views missing or empty"
+
+# READ-BACK
+started=$(date +%s)
+VIEWS=$out THREADS=$threads scripts/views_readback.sh || fail "views do not read back"
+elapsed "read-back" "$started"
 echo "VIEWS PASS"

@@ -21,12 +21,18 @@ if {[catch {
 
   # ABSTRACT
   write_abstract_lef -bloat_occupied_layers $::env(VIEWS_OUT)/recon.lef
+  set die [$block getDieArea]
+  set microns [expr {double([$block getDbUnitsPerMicron])}]
+  set handle [open $::env(VIEWS_OUT)/work/die.txt w]
+  puts $handle [format "%.4f %.4f %.4f %.4f" [expr {[$die xMin] / $microns}] [expr {[$die yMin] / $microns}] \
+    [expr {[$die xMax] / $microns}] [expr {[$die yMax] / $microns}]]
+  close $handle
 
   # PARASITICS
-  # The platform's rules hold a single extraction corner, so one SPEF serves the slow, typical and fast models.
+  # The platform's rules hold a single extraction corner, so the slow and fast SPEF are one extraction.
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-  write_spef $::env(VIEWS_OUT)/recon.spef
+  write_spef $::env(VIEWS_OUT)/recon_ss.spef
 } message]} {
   puts "error: $message"
   exit 1
