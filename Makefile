@@ -14,15 +14,25 @@ LOGS := $(FLOW_WORK)/logs/asap7/recon/$(VARIANT)
 # The platform sets DONT_USE_CELLS with '=', so it must come from the command line. DFFHQx4 has no scan twin.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
+# The platform also sets TECH_LEF with '='. The router's copy adds the V1 corner spacing that sign-off checks.
+PLATFORM_TECH_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+TECH_LEF := $(FLOW_WORK)/tech/asap7_tech_v1corner.lef
+
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(VARIANT) \
-	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
+	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)' TECH_LEF=$(TECH_LEF)
 
 .PHONY: synth floorplan place cts route finish stage-cts stage-grt stage-drt stage-eco stage-finish stage-gds ci ci-flow early check-floorplan image clean-flow cases model-check
-.PHONY: placed-cells gating-share clock-tree four-state power-ratio scan-sim stage-timing views signoff
+.PHONY: placed-cells gating-share clock-tree four-state power-ratio scan-sim stage-timing views views-readback hold-cells signoff
+.PHONY: regress formal
+
+# TECHNOLOGY
+$(TECH_LEF): flow/tech_lef.sh $(PLATFORM_TECH_LEF)
+	mkdir -p $(@D)
+	sh flow/tech_lef.sh $(PLATFORM_TECH_LEF) $@
 
 # FLOW STAGES
-synth:
+synth: $(TECH_LEF)
 	$(ORFS) synth
 	$(PYTHON) scripts/cells_by_module.py $(REPORTS)/synth_stat.json | tee $(REPORTS)/cells_by_module.txt
 
@@ -42,15 +52,15 @@ finish: route
 	$(ORFS) finish
 
 # Stage by stage from the saved database of the stage before, without rebuilding what came before it.
-stage-cts:
+stage-cts: $(TECH_LEF)
 	$(ORFS) do-cts
-stage-grt:
+stage-grt: $(TECH_LEF)
 	$(ORFS) do-5_1_grt
-stage-drt:
+stage-drt: $(TECH_LEF)
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
-stage-finish:
+stage-finish: $(TECH_LEF)
 	$(ORFS) do-finish
-stage-gds:
+stage-gds: $(TECH_LEF)
 	$(ORFS) do-gds
 
 # Timing ECO on the routed database of ECO_FROM with the sign-off command's parasitics, written as
@@ -60,7 +70,7 @@ ECO_PARASITICS ?= build/signoff-full/parasitics
 ECO_SETUP_MARGIN ?= 8
 ECO_HOLD_MARGIN ?= 4
 
-stage-eco:
+stage-eco: $(TECH_LEF)
 	test "$(VARIANT)" != "$(ECO_FROM)"
 	mkdir -p $(RESULTS)
 	rm -f $(RESULTS)/5_route.odb
@@ -98,6 +108,9 @@ early:
 placed-cells:
 	PLACED_DB=$(DB) openroad -no_init -exit -threads 1 scripts/placed_cells.tcl
 
+hold-cells:
+	DB=$(DB) openroad -no_init -exit -threads 1 scripts/hold_cells.tcl
+
 gating-share:
 	DESIGN_DB=$(DB) openroad -no_init -exit -threads 1 scripts/gating_share.tcl
 
@@ -107,7 +120,8 @@ clock-tree:
 four-state:
 	scripts/four_state.sh
 
-# Idle and 1080p60 against full load, from the bench on the routed netlist with its extracted wires.
+# Idle and 1080p60 against full load, from the bench on the routed netlist with its extracted wires,
+# split by class at the typical and slow corners.
 POWER_NETLIST ?= $(RESULTS)/6_final.v
 POWER_SPEF ?= $(RESULTS)/6_final.spef
 
@@ -127,8 +141,12 @@ stage-timing:
 	  openroad -no_init -exit -threads 1 scripts/stage_timing.tcl
 
 # HAND-OFF VIEWS
+# views ends with the read-back, which views-readback runs again on the views already written.
 views:
 	RESULTS=$(RESULTS) VIEWS=$(CURDIR)/build/views THREADS=3 scripts/views.sh
+
+views-readback:
+	VIEWS=$(CURDIR)/build/views THREADS=3 scripts/views_readback.sh
 
 # FULL SIGN-OFF
 # Every step runs even after one fails, and the summary at the end gives each exit status.
@@ -142,6 +160,41 @@ cases:
 
 model-check:
 	$(PYTHON) model/check_model.py
+
+# LONG REGRESSIONS
+# Too long for CI. The committed wide_rows files are generated again and must match, and full_hd (35 MB)
+# exists only in the build folder. A run passes on BENCH PASS alone.
+REGRESS_BUILD ?= build/regress
+REGRESS_THREADS ?= 3
+REGRESS_RUNS := wide_rows full_hd
+BENCH_RTL := rtl/recon_pkg.sv rtl/recon_xform_pkg.sv $(filter-out rtl/recon_pkg.sv rtl/recon_xform_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+BENCH_MODELS := tb/models/fakeram7_64x256.v tb/models/fakeram7_128x64.v tests/own/fakeram_256x128.v tests/own/ICGx2_ASAP7_75t_L.v
+
+regress:
+	mkdir -p $(REGRESS_BUILD)/cases $(REGRESS_BUILD)/logs
+	for name in $(REGRESS_RUNS); do $(PYTHON) model/regress.py tests/cases/$$name --out $(REGRESS_BUILD)/cases || exit 1; done
+	for file in meta blk coef pred rec out; do cmp $(REGRESS_BUILD)/cases/wide_rows/$$file.hex tests/cases/wide_rows/$$file.hex || exit 1; done
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+	  -Wno-TIMESCALEMOD --x-initial unique --x-assign unique -j $(REGRESS_THREADS) --Mdir $(REGRESS_BUILD)/obj \
+	  --top-module recon_tb -o bench -Irtl $(BENCH_MODELS) $(BENCH_RTL) tb/recon_tb.sv > $(REGRESS_BUILD)/logs/build.log 2>&1
+	status=0; \
+	for name in $(REGRESS_RUNS); do \
+	  start=$$(date +%s); \
+	  $(REGRESS_BUILD)/obj/bench +test=$$name +cases=$(REGRESS_BUILD)/cases > $(REGRESS_BUILD)/logs/$$name.log 2>&1; \
+	  verdict=$$(grep -v '^- ' $(REGRESS_BUILD)/logs/$$name.log | tail -n 1); \
+	  echo "$$name: $$(( $$(date +%s) - start )) s, $$verdict"; \
+	  grep FIGURE $(REGRESS_BUILD)/logs/$$name.log; \
+	  if [ "$$verdict" != "BENCH PASS" ] || grep -q 'BENCH FAIL' $(REGRESS_BUILD)/logs/$$name.log; then status=1; fi; \
+	done; \
+	exit $$status
+
+# Proof that control mutant 104 of the sign-off draw changes no output of the deblocking command reader
+# while the block-info beats keep the interface's order.
+FORMAL_BUILD ?= build/formal
+
+formal:
+	mkdir -p $(FORMAL_BUILD)
+	tests/formal/mutant104.sh $(FORMAL_BUILD)
 
 # CONTINUOUS INTEGRATION
 ci-flow: place check-floorplan early

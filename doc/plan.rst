@@ -9,10 +9,10 @@ the same partition for intra prediction, and sends deblocked 8-bit 4:2:0
 samples to the frame writeback engine to the east. SAO runs downstream.
 
 We harden it as one flat block on ASAP7 at 1.125 GHz, with nine single-port
-SRAM macros and about 52,000 standard cells. The behaviour at the ports and
-registers is fixed in the Interface of recon, and the units and their streams
-in the Micro-architecture of recon. Nothing here is measured yet. Every figure
-is a plan estimate until it stands in the Measured table with its run.
+SRAM macros and 111,079 standard cells as synthesized. The behaviour at the
+ports and registers is fixed in the Interface of recon, and the units and
+their streams in the Micro-architecture of recon. Every figure is a plan
+estimate until it stands in the Measured table with its run.
 
 Units and data flow
 -------------------
@@ -28,29 +28,48 @@ unit filters each 8x8 block in a window shifted four samples up and left,
 parks the unfinished lines and columns in the line and column macros, and
 packs the finished samples onto ``out_*``.
 
-============================== ================ ==================
-Unit                           Cells (estimate) First synthesis
-============================== ================ ==================
-Port registers                 2,500            1,834
-Register bank (axi_clk)        1,500            538
-Info decoder                   1,500            4,927
-Dequantizer                    3,000            6,318
-Column transform (stage 1)     13,000           28,577
-Transpose (2,600 flops)        6,000            7,539
-Row transform (stage 2)        12,000           28,012
-Reconstruction                 1,500            964
-Deblocking                     11,000           48,953
-Line release and packer        2,000            2,612
-Total                          54,000           130,333
-============================== ================ ==================
+The synthesized column is the frozen netlist at 12 multipliers (full-5
+synthesis), without the nine macros.
 
-The first synthesis (synth-1, 16 multipliers, 20,182 flops) came out at
-2.4 times the estimate. The transform stages hold two 32-entry input banks,
-partial results and products in flops, and the deblocking unit an 8 x 32
-strip, the window, the memory words and a pipelined filter. The function
-stays whole; MULTS_PER_STAGE went to 12, the end of its range nearest the
-estimate, and both units have since been reworked (112,618 cells at
-place-3). The estimate column is kept for reference.
+============================== ======== =========== ====== ========
+Unit                           Estimate Synthesized Flops  Ratio
+============================== ======== =========== ====== ========
+Port registers                 2,500    1,842       664    0.7
+Register bank (axi_clk)        1,500    526         138    0.4
+Info decoder                   1,500    4,958       1,486  3.3
+Dequantizer                    3,000    4,007       324    1.3
+Column transform (stage 1)     13,000   23,270      2,996  1.8
+Transpose                      6,000    5,734       2,387  1.0
+Row transform (stage 2)        12,000   25,624      3,668  2.1
+Reconstruction                 1,500    1,011       76     0.7
+Deblocking                     11,000   41,608      6,509  3.8
+Line release and packer        2,000    2,482       659    1.2
+Top level                      —        17          8      —
+Total                          54,000   111,079     18,915 2.1
+============================== ======== =========== ====== ========
+
+The first synthesis (synth-1, 16 multipliers) came out at 133,641 cells. The
+function stays whole, so the estimate is corrected rather than the design.
+Four units came out at more than 1.5 times their estimate, each for storage
+and pipeline that the estimate left out:
+
+* The info decoder queues deblocking commands 40 deep, 33 bits an entry, in
+  flops. That queue alone is 1,340 flops and 4,162 cells with its read
+  multiplexer, against a parser that was estimated on its own.
+* Each transform stage holds two 32-entry banks of 16-bit inputs (1,024
+  flops), 32 copies of the issue pointer with the operand multiplexers they
+  drive, and four Booth multiply-accumulate groups with registered operands
+  and carry-save accumulators (1,925 cells each). The 4-point core, a
+  16-entry even store and five pipeline stages come on top. The estimate
+  counted the multipliers and adders.
+* The row transform has all of that and the row buffer that regroups bands
+  into residual beats (eight 64-bit positions, 660 flops, 1,768 cells).
+* The deblocking unit keeps the 8 x 32 sample strip in flops (2,131 flops,
+  4,356 cells), the 12 x 8 window with its pending columns, the word
+  registers of the line and column macros (512 luma, 256 chroma and 64
+  column bits, each read, updated in place and written back) and a neighbour
+  table of 16 blocks. Its filter has a registered input and three stages
+  (1,323 flops, 14,580 cells).
 
 The nine macros are all single-port, with registered read data, and each
 has one owning unit.
@@ -85,7 +104,36 @@ Sizing parameter
 multipliers in each 1D transform stage, planned at 16 and accepted from 12 to
 16. Going from 16 to 12 removes about 4 x 2 x 400 = 3,200 cells and stretches
 the transform by a third. The testbench reads it from the package and prints
-it as ``FIGURE multipliers``. The first synthesis sets it.
+it as ``FIGURE multipliers``. It stays at 12, the end of the range nearest
+the estimate.
+
+Planned size
+------------
+
+The planned size is the synthesized count of the frozen netlist, 111,079
+standard cells. The placed count may exceed it only by the clock tree and
+the hold cells at the SRAM inputs that this plan lays out (Clock tree, and
+Timing budgets). The tree is counted as it was built on place-5 (cts-4), less
+the 469 clock gates that synthesis already counts. The hold cells are two HB4
+on each of the 1,429 SRAM inputs.
+
+================== ============================================= =======
+Item               Arithmetic                                    Cells
+================== ============================================= =======
+Planned size       full-5 synthesis                              111,079
+Trunk              roots, spines, ribs and taps of both clocks   38
+Gate copies        1,392 unit and leaf gates less 469            923
+Zone trees         buffers and loads of the tree builder         761
+SRAM clock buffers one BUFx16f a macro                           9
+Pads               BUFx4f delay buffers on early branches        988
+Hold cells         2 x 1,429                                     2,858
+Placed-cell budget 111,079 + 2,719 + 2,858                       116,656
+================== ============================================= =======
+
+Nothing else is budgeted. The floorplan stage removes the 8,103 buffers that
+synthesis leaves, and the repairs must buffer the nets again within that
+number (full-4 placed 7,069 data buffers against 8,067 in its netlist). Our
+own script holds the placed count against 116,656.
 
 Throughput
 ----------
@@ -201,11 +249,8 @@ grid the flow takes 267.84 x 133.38 um (4,960 sites by 494 rows, 54.0%) with
 a 1.08 um margin to the die. The outline joins the locked limits at RTL
 freeze, after the first synthesis has replaced these figures.
 
-The unit estimates add up to 54,000 cells, and the hold cells at the SRAM
-inputs (one or two on each of 1,429 inputs) bring the placed count to 55,400
-to 56,900 before the clock tree, 7% to 9% over 52,000. The placed
-count is held against 52,000 by our own script, and the first synthesis
-corrects either the estimate or ``MULTS_PER_STAGE``.
+The placed count is held against the budget in Planned size, not against
+this estimate.
 
 Floorplan
 ---------
@@ -357,48 +402,66 @@ and ``axi_clk`` is half the rate.
 Clock tree
 ----------
 
-Both clocks enter at the south-west corner. A delay-matched trunk of large
-LVT buffers on M5 to M7, with a double-width, double-spacing rule, runs from
-there to one tap per zone: west, stage-2 column, deblocking strip and the
-packer at the east end. The far tap lies about 270 um from the entry, and the
-near taps are padded to its arrival. ``axi_clk`` has one tap at the register
-bank, padded the same way. The trunk may cross T1 on M5 to M7.
+Both clocks enter at the south-west corner. Each drives a root buffer at its
+port and a spine of BUFx16f repeaters, at most 100 um apart, that runs east
+at the height of the farthest tap. A rib leaves the spine at each zone column
+and ends in one tap per zone, at the centroid of the zone's registers. The
+core is cut into 4 x 2 zones, so ``core_clk`` has eight taps and ``axi_clk``
+one tap in each zone that holds its registers. The far taps lie 230 to 330 um
+from the entry.
 
-Each unit gate (``recon_clock_gate``) stands at its zone's tap. The tree
-builder makes the zone trees below the unit gates and balances the leaf gates
-that synthesis inserts for register groups with a load enable. The SRAM clock
-pins hang on the register tree of their owning unit, so they stop with it.
-Only the unit gate and the leaf gate gate the clock on any path.
+Trunk and zone nets are routed on M6 (east-west) and M7 (north-south) only,
+which have about 0.6 times the resistance-capacitance product of M5 per um,
+and keep double spacing at the layers' own width. The kit's width table on M6
+and M7 allows 0.032 um or at least 0.160 um, and both layers take rectangles
+only, so a double-width rule is not legal there. The tree builder and the
+repairs estimate clock wires with M7's figures. Leaf nets reach the register
+pins on the lower layers.
+
+Each unit gate (``recon_clock_gate``) gets a copy in every zone that holds its
+loads, placed beside the zone's tap, which drives it directly. A leaf gate
+that synthesis infers for a register group is cut into clusters of at most 24
+registers within 40 um (half perimeter), and each cluster gets its own
+ICGx8DC copy on the same enable, which drives its registers without a tree.
+The tree builder makes the zone trees below the unit gate copies, with
+clusters of at most 30 sinks within 60 um. Each SRAM clock pin gets a BUFx16f
+beside it, hung one level above the nearest register leaf of its unit, so the
+SRAMs stop with their unit.
+
+The tree is balanced end to end. With every pad taken out, the latest sink
+sets the insertion delay, and early branches get BUFx4f delay buffers in front
+of them until all their sinks lie within 40 ps below it. A branch is lifted
+only as far as its own latest sink may go, so the latest path carries no pad,
+and a wide branch leaves the rest to the branches below it. Both clocks are
+balanced together, since they are edge-aligned.
 
 =================== ======== =====================================
 Level               Budget   Notes
 =================== ======== =====================================
-Trunk to tap        125 ps   padded near taps
-Unit gate           35 ps    ICG at the tap
-Zone tree           120 ps   balanced, sinks without a leaf gate
-                             get the same delay in buffers
-Leaf gate           50 ps    drives flops directly
-Latest sink         330 ps   limit 350 ps, 20 ps margin
+Trunk to tap        180 ps   far east tap, about 0.5 ps/um
+Unit gate copy      35 ps    ICG beside the tap
+Zone tree           90 ps    two or three levels
+Leaf gate copy      35 ps    ICGx8DC drives its registers
+Latest sink         340 ps   limit 350 ps, 10 ps margin
 =================== ======== =====================================
 
-We target every sink, SRAM clock pins included, between 290 and 330 ps, with
-at most 20 ps of tap mismatch and 20 ps of imbalance inside a zone. That is
-40 ps of skew against the 80 ps limit, and every port register lies within
-20 ps of the mean of about 310 ps, against 44 ps allowed.
+The window of 40 ps in placement leaves 40 ps against the 80 ps skew limit
+for routing and extraction. Port registers must lie within 44 ps of the mean
+arrival.
 
-Row R10 of the design review shows what this prevents. A one-way trunk gave
-the west port registers about 190 ps and the far line-buffer read registers
-315 to 345 ps, so the port registers landed 80 to 110 ps before the mean. With
-matched taps every zone sees 125 ps, the west port registers and the east
-read registers both reach 125 + 35 + 120 + 50 = 330 ps at most, and they
-differ only by the 40 ps spread above.
+Row R10 of the design review shows why the taps are matched. A one-way trunk
+gave the west port registers about 190 ps and the far line-buffer read
+registers 315 to 345 ps, so the port registers landed 80 to 110 ps before the
+mean.
 
 A clock-gate enable loses the early arrival of the gate's clock. A unit gate
-sees its clock at about 125 ps while the enable flop sees it at about 330 ps,
-so the enable has 888.9 - 27 - (330 - 125) - 65 - 50 (ICG setup) = 542 ps. It
-comes straight from a flop, one cycle ahead, with no logic after it. A leaf
-gate sees its clock at about 280 ps and loses 50 ps, which leaves about 697 ps
-for its enable logic.
+copy sees its clock at its tap, at 150 to 250 ps, while its enable flop sees
+it at up to 340 ps, so the enable has 888.9 - 27 - 190 - 65 - 50 (ICG setup)
+= 557 ps. It comes straight from a flop, one cycle ahead, with no logic after
+it. A leaf gate copy sees its clock one cell above its registers, but its
+enable flop can sit in another cluster up to 120 ps later, and ICGx8DC needs
+84 ps of setup at SS. That leaves 888.9 - 27 - 120 - 65 - 84 = 593 ps for the
+enable logic.
 
 Power
 -----
@@ -510,10 +573,10 @@ ctu_cycles, 32x32 TUs             9,191         5,816 to 5,948   7,652 (12 mult.
 ctu_cycles, 4x4 TUs               9,191         1,536 to 5,760   3,140 (12 mult.)  ``ctu4``
 ctu_cycles, mixed                 9,191         3,086 to 4,835   5,102 (12 mult.)  ``workload``
 Worst CTU scaled to 16 mult.      6,400         5,948            5,739             ``ctu32``
-Latency by TU size, 4/8/16/32    none          see Throughput   32/56/171/1,112   ``latency``
+Latency by TU size, 4/8/16/32     none          see Throughput   32/56/171/1,112   ``latency``
 Synthesized cells at 16 mult.     156,000       54,000           133,641           synth-1
-Synthesized cells at 12 mult.     156,000       54,000           110,969           place-5
-Placed cells                      about 52,000  55,400 to 56,900 121,405           full-4, own script
+Synthesized cells at 12 mult.     156,000       54,000           111,079           full-5 synthesis
+Placed cells                      116,656       111,079 + 5,577  121,405           full-4, own script
 Core utilization after placement  54% start     53.7%            55.6%             place-5
 Insertion delay, core_clk         350 ps        330 ps           452 ps            full-4, own script
 Skew, all sinks, core_clk         80 ps         40 ps            67 ps             full-4, own script

@@ -37,8 +37,10 @@ export DFF_LIB_FILE = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_22012
 export RECON_LEAF_GATE = ICGx1_ASAP7_75t_L
 
 # FLOORPLAN
-# floorplan.tcl sizes the outline from the netlist; CORE_UTILIZATION only gives the flow its first rows.
+# The core is frozen at the outline that the 54% start gave the frozen netlist (die 321.30 x 161.73 um).
+# CORE_UTILIZATION only gives the flow its first rows.
 export RECON_UTILIZATION = 54
+export RECON_CORE_SIZE = 319.14 159.57
 export CORE_UTILIZATION = 54
 export CORE_ASPECT_RATIO = 0.5
 export CORE_MARGIN = 1.08
@@ -67,7 +69,8 @@ export POST_DETAIL_PLACE_TCL = $(RECON_FLOW)/placed.tcl
 # columns x rows grid, at most RECON_TRUNK_STEP um apart, and copies every unit gate whose loads
 # lie in several zones. A leaf gate gets a RECON_LEAF_DRIVER copy for each cluster of at most
 # RECON_LEAF_REGISTERS registers within RECON_LEAF_SPAN um (half perimeter), which drives them
-# without a tree. post_cts.tcl pads the early branches with RECON_PAD_BUFFER cells.
+# without a tree. post_cts.tcl pads the early branches with RECON_PAD_BUFFER cells, so that every
+# sink lands within RECON_CLOCK_WINDOW ps of the latest.
 export PRE_CTS_TCL = $(RECON_FLOW)/cts.tcl
 export RECON_CLOCK_ZONES = 4 2
 export RECON_TRUNK_BUFFER = BUFx16f_ASAP7_75t_L
@@ -77,7 +80,9 @@ export RECON_LEAF_SPAN = 40
 export RECON_LEAF_DRIVER = ICGx8DC_ASAP7_75t_L
 export RECON_PAD_BUFFER = BUFx4f_ASAP7_75t_L
 export RECON_PAD_DELAY = 18
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
+export RECON_CLOCK_WINDOW = 40
+export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 60 \
+  -repair_clock_nets -apply_ndr none \
   -root_buf BUFx16f_ASAP7_75t_L -buf_list {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 export HOLD_SLACK_MARGIN = 10
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -86,8 +91,9 @@ export POST_CTS_TCL = $(RECON_FLOW)/post_cts.tcl
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
-# Clock wires run on M5 to M7, signals on M2 to M7; M8 and M9 carry only the supply.
-export MIN_CLK_ROUTING_LAYER = M5
+# Trunk and zone nets run on M6 and M7, which have about 0.6 times M5's resistance-capacitance product
+# per um; leaf nets and signals use M2 to M7. M8 and M9 carry only the supply.
+export MIN_CLK_ROUTING_LAYER = M6
 export PRE_GLOBAL_ROUTE_TCL = $(RECON_FLOW)/grt.tcl
 # Global-route repair sets RECON_GRT_REPAIR = 0 on the command line to skip (SKIP_INCREMENTAL_REPAIR).
 export SKIP_INCREMENTAL_REPAIR = $(if $(filter 0,$(RECON_GRT_REPAIR)),1,0)

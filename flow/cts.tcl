@@ -1,7 +1,7 @@
 # CLOCK WIRES
-# The platform estimates clock wires at 51 ohm/um. The trunk is planned on M5 (19 ohm/um), so the
-# tree builder and the repairs after it use that layer's figures.
-set_wire_rc -clock -layer M5
+# The platform estimates clock wires at 51 ohm/um. Trunk and zone nets are routed on M6 and M7
+# (12 and 13 ohm/um), so the tree builder and the repairs after it use M7's figures.
+set_wire_rc -clock -layer M7
 
 # SRAM CLOCK PINS
 # The tree builder would give the SRAMs a macro tree of their own, clocked well apart from their

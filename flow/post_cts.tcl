@@ -62,10 +62,8 @@ foreach {name net_name} $::recon_sram_clocks {
 
 # BALANCE
 # The builder balances no gated branch against its siblings, and each zone tree has its own depth.
-# Early branches therefore get delay buffers in front of them, level by level: each clock gate against
-# the other gates and the register groups of its net, then each tap against the others, on both clocks
-# since axi_clk and core_clk are edge-aligned. A branch is judged by the middle of its registers'
-# arrival range, which keeps the skew lowest where a branch is wide.
+# Early branches therefore get delay buffers in front of them, on both clocks since axi_clk and
+# core_clk are edge-aligned.
 set_propagated_clock [all_clocks]
 set ::recon_clock_pins [dict create]
 foreach pin [all_registers -clock_pins] {
@@ -118,11 +116,6 @@ proc sinks_below {iterm} {
   return $sinks
 }
 
-proc arrival_middle {sinks} {
-  set arrivals [lsort -real [lmap pin $sinks {get_property $pin arrival_max_rise}]]
-  return [expr {([lindex $arrivals 0] + [lindex $arrivals end]) / 2.0}]
-}
-
 # Delay buffers in a chain right in front of a pin.
 proc set_pad_count {iterm count} {
   set block [ord::get_db_block]
@@ -155,12 +148,10 @@ proc set_pad_count {iterm count} {
   }
 }
 
-# Pads the early points of one level to the latest. The target is the latest base, the middle of a
-# point's registers' arrivals less the delay of its own pad chain, so chains shrink again when a lower
-# level has been padded, and the latest point of a level carries none. Each chain then grows or shrinks
-# by the pads that its own middle lacks, counted at the chain's measured delay per pad. The first pad
-# of a chain can take twice RECON_PAD_DELAY, so a pad is added for 0.7 of a step and taken away for
-# 0.5, or such a point would gain and lose it in turn. Returns 1 when a chain changed.
+# Pads lift early branches into a window of RECON_CLOCK_WINDOW ps below the latest sink, judged end to
+# end: a branch is judged by all sinks below it with every pad taken out, so the latest path carries
+# none. Points are decided from the taps down, and a point is lifted only as far as its own latest
+# sink may go, so a wide branch leaves the rest to the points below it.
 proc chain_delay {point} {
   set key [$point getName]
   if {![dict exists $::pads $key] || [llength [dict get $::pads $key]] == 0} {
@@ -171,75 +162,79 @@ proc chain_delay {point} {
   return [expr {[get_property $pin arrival_max_rise] - [get_property [get_pins [$head getName]] arrival_max_rise]}]
 }
 
-# Registers cannot be padded, so those met directly on a level count as one branch, judged by the
-# middle of their arrivals.
-proc is_register_pin {point} {
-  return [expr {[dict exists $::recon_clock_pins [$point getName]] && ![[[$point getInst] getMaster] isBlock]}]
+proc arrival {pin} {
+  return [get_property $pin arrival_max_rise]
 }
 
-proc balance_points {points} {
-  set middles {}
-  set chains {}
-  set bases {}
-  set registers {}
-  foreach point $points {
-    set middle [arrival_middle [sinks_below $point]]
-    set chain [chain_delay $point]
-    lappend middles $middle
-    lappend chains $chain
-    if {[is_register_pin $point]} {
-      lappend registers [dict get $::recon_clock_pins [$point getName]]
-    } else {
-      lappend bases [expr {$middle - $chain}]
-    }
-  }
-  if {[llength $registers] > 0} {
-    lappend bases [arrival_middle $registers]
-  }
-  set target [tcl::mathfunc::max {*}$bases]
-  set changed 0
-  foreach point $points middle $middles chain $chains {
-    if {[is_register_pin $point]} {
+# Pad-free arrival range below a net, with every paddable point below it recorded in ::points in
+# order from the top, with its parent and range.
+proc collect_range {net above parent} {
+  set low 1e9
+  set high -1e9
+  foreach point [branch_points $net] {
+    if {[dict exists $::recon_clock_pins [$point getName]]} {
+      set time [expr {[arrival [dict get $::recon_clock_pins [$point getName]]] - $above}]
+      set low [expr {min($low, $time)}]
+      set high [expr {max($high, $time)}]
       continue
     }
+    lassign [collect_point $point $above $parent] point_low point_high
+    set low [expr {min($low, $point_low)}]
+    set high [expr {max($high, $point_high)}]
+  }
+  return [list $low $high]
+}
+
+proc collect_point {point above parent} {
+  set inst [$point getInst]
+  set output [expr {[is_clock_gate $inst] ? [$inst findITerm GCLK] : [$inst findITerm Y]}]
+  set chain [chain_delay $point]
+  set index [llength $::points]
+  lappend ::points [list $point $parent $chain]
+  set range [collect_range [$output getNet] [expr {$above + $chain}] $index]
+  lset ::points $index [list $point $parent $chain {*}$range]
+  return $range
+}
+
+proc balance_window {} {
+  set ::points {}
+  foreach tap $::clock_taps {
+    collect_point [[[$tap getFirstOutput] getInst] findITerm A] 0.0 -1
+  }
+  set latest -1e9
+  foreach entry $::points {
+    lassign $entry point parent chain low high
+    if {$parent == -1 && $high > -1e8} {
+      set latest [expr {max($latest, $high)}]
+    }
+  }
+  set floor [expr {$latest - $::env(RECON_CLOCK_WINDOW)}]
+  set lifts {}
+  set changed 0
+  foreach entry $::points {
+    lassign $entry point parent chain low high
+    set above [expr {$parent == -1 ? 0.0 : [lindex $lifts $parent]}]
+    if {$low > 1e8} {
+      lappend lifts $above
+      continue
+    }
+    set lift [expr {max(0.0, min($floor - $low - $above, $latest - $high - $above))}]
     set count [expr {[dict exists $::pads [$point getName]] ? [llength [dict get $::pads [$point getName]]] : 0}]
     set step [expr {$count > 0 ? $chain / $count : $::pad_delay}]
-    set lack [expr {($target - $middle) / $step}]
-    set wanted [expr {max(0, $count + int(floor($lack + ($lack < 0 ? 0.5 : 0.3))))}]
+    set wanted [expr {int(floor($lift / $step + 0.3))}]
+    lappend lifts [expr {$above + $wanted * $step}]
     if {$wanted != $count} {
       set_pad_count $point $wanted
       set changed 1
     }
   }
-  return $changed
-}
-
-proc balance_net {net} {
-  set changed 0
-  set points [branch_points $net]
-  foreach point $points {
-    set inst [$point getInst]
-    if {[is_clock_gate $inst]} {
-      set changed [expr {[balance_net [[$inst findITerm GCLK] getNet]] || $changed}]
-    } elseif {![dict exists $::recon_clock_pins [$point getName]]} {
-      set changed [expr {[balance_net [[$inst findITerm Y] getNet]] || $changed}]
-    }
-  }
-  if {[llength $points] > 1} {
-    set changed [expr {[balance_points $points] || $changed}]
-  }
+  utl::info FLW 951 [format "latest sink %.1f ps pad-free, window from %.1f ps" $latest $floor]
   return $changed
 }
 
 for {set round 1} {$round <= 6} {incr round} {
   estimate_parasitics -placement
-  set changed 0
-  set tap_points {}
-  foreach tap $::clock_taps {
-    set changed [expr {[balance_net $tap] || $changed}]
-    lappend tap_points [[[$tap getFirstOutput] getInst] findITerm A]
-  }
-  set changed [expr {[balance_points $tap_points] || $changed}]
+  set changed [balance_window]
   utl::info FLW 945 "balance round $round: [llength [concat {*}[dict values $::pads]]] delay buffers"
   if {!$changed} {
     break
@@ -258,6 +253,8 @@ set ::clock_tree_built 1
 source $::env(RECON_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+source $::env(RECON_FLOW)/scan_restitch.tcl
 
 # CLOCK BUFFERS KEPT
 # global_connect skips cells marked do-not-touch (ODB-0383), so the trunk and pads are joined to

@@ -150,9 +150,9 @@ if {[catch {
     puts "parasitics from $::env(SPEF)"
   } else {
     source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-    set_wire_rc -clock -layer M5
+    set_wire_rc -clock -layer M7
     estimate_parasitics -placement
-    puts "note: no SPEF given, parasitics estimated from placement with the clock wires as M5"
+    puts "note: no SPEF given, parasitics estimated from placement with the clock wires as M7"
   }
 
   # LATENCY AND SKEW BY CLOCK

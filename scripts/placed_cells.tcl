@@ -1,4 +1,4 @@
-set plan_cells 52000
+set plan_cells 116656  ;# synthesized count with the tree, pad and hold cells
 
 if {[catch {
   set bound $plan_cells

@@ -5,12 +5,12 @@ read_sdc $::env(RECON_ROOT)/constraints/recon_func.sdc
 set_propagated_clock [all_clocks]
 
 # PARASITICS
-# Extracted wires when a SPEF is given, else the global route's estimate with the clock on M5.
+# Extracted wires when a SPEF is given, else the global route's estimate with the clock on M7.
 if {[info exists ::env(STAGE_SPEF)] && $::env(STAGE_SPEF) ne ""} {
   read_spef $::env(STAGE_SPEF)
 } else {
   source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-  set_wire_rc -clock -layer M5
+  set_wire_rc -clock -layer M7
   estimate_parasitics -global_routing
 }
 
