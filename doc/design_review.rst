@@ -3,7 +3,8 @@ Design review of recon
 
 Each row is a fault in the plan, shown with a worked case, and what the
 design does about it. Rows R1 to R14 come from the design review of the
-architecture plan, rows S1 to S4 from a second review of the plan. Runs in
+architecture plan, rows S1 to S4 from a second review of the plan, and rows
+T1 to T10 from a review of the clock tree as planned for full-5. Runs in
 code font are bench runs defined in the Test plan of recon. A check marked
 planned has no run or script defined yet.
 
@@ -205,3 +206,81 @@ planned has no run or script defined yet.
        ``pps_cb_qp_offset`` and ``pps_cr_qp_offset`` only.
      - ``edges`` with nonzero picture and slice chroma offsets (the slice
        offsets change only the TU scaling QP)
+   * - T1
+     - The budget of 340 ps rests on far taps 330 um from the entry. On the
+       frozen outline the north-east tap lies about 400 um away, so the
+       trunk alone needs about 200 ps and the stack comes to about 375 ps.
+     - high
+     - Open. The latest pad-free sink of the tree trials sits at 404 to 428
+       ps at the tree stage. Moving the clock entry or cutting a gate level
+       changes the plan and is not done in full-5.
+     - ``make clock-tree`` on full-5, latency by tap (runs/cts-5.rst)
+   * - T2
+     - Clock wires are estimated with M7's figures, but leaf nets run on M2
+       and M3 behind via stacks, so the tree is built on delays that are too
+       low and routing adds skew.
+     - medium
+     - Leaf nets are short (at most 40 um clusters). The estimate is compared
+       with the extracted arrivals of the routed run.
+     - full-5 tree stage against the sign-off extraction (runs/full-5.rst)
+   * - T3
+     - Early branches are lifted only to the bottom of the window, 40 ps
+       below the latest sink, so port registers can end up far from the
+       mean after routing.
+     - medium
+     - The port registers are reported against the mean by the clock tree
+       script, and the sign-off command judges them.
+     - ``make clock-tree`` port register lines on full-5
+   * - T4
+     - Pads balance a wire-heavy trunk at SS only. At FF the pads shrink
+       more than the wires, so skew changes and cross-zone hold cells grow.
+     - medium
+     - The balance now pads only early branches, 112 to 300 pads in the
+       trials against 988 in cts-4. Hold is repaired at both corners.
+     - hold at FF in the full-5 sign-off run; ``make hold-cells`` by class
+   * - T5
+     - An SRAM clock buffer hangs off one leaf cluster while its write bits
+       come from several clusters. With 40 to 80 ps of skew each input needs
+       about four HB4 cells, about 5,700 cells.
+     - high
+     - Measured first: on the cts-4 tree the SRAM inputs took 1,104 hold
+       cells on 865 pins, and 7,059 of 8,918 sat on scan paths, so the scan
+       chains are stitched again after the tree.
+     - ``make hold-cells`` on cts-4 and full-5
+   * - T6
+     - The enable budgets leave out OCV, the leaf gate's 120 ps lag has no
+       source, and the ICG setup time is given as 50 and as 84 ps.
+     - medium
+     - The plan now takes 84 ps (ICGx8DC at SS) for leaf gate copies. The
+       120 ps is full-4's measured lag at the failing enable. Slack at every
+       enable pin is judged by the sign-off timing run.
+     - setup at ICG enables in the full-5 sign-off run
+   * - T7
+     - Double-spaced M6 and M7 clock nets share M7 with the straps and the
+       buses over the line macros, and repeaters can only stand in the
+       channels there.
+     - medium
+     - The spine runs at the height of the farthest tap. Global route
+       overflow and the routed database are checked before detailed route.
+     - full-5 global route overflow, trunk wires by layer
+   * - T8
+     - The uniform 4 x 2 grid splits at the line macros, and a tap at the
+       register centroid can land on a macro.
+     - medium
+     - Taps are legalized with the rest. Not changed in full-5.
+     - tap displacement after legalization (not yet reported)
+   * - T9
+     - At least 1,000 ICGx8DC leaf copies cost area, clock power and enable
+       fan-out.
+     - low
+     - 1,447 copies in full-5. Clock power is measured by class.
+     - ``make power-ratio`` clock class on full-5
+   * - T10
+     - The budget arithmetic mixes the old and the new trunk figures, and the
+       cross-zone register path should carry the routed skew and the full
+       OCV, 664 ps rather than 740 ps.
+     - low
+     - The Clock tree section gives the new budget. The timing budget table
+       keeps the in-zone figures, and cross-zone paths are judged by the
+       sign-off run.
+     - full-5 sign-off timing

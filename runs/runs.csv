@@ -14,3 +14,5 @@ full-2,global route,-15.1,-227,24.5,0,,,
 cts-4,clock tree and repair,-0.2,-0.2,2.9,,,,
 full-3,detailed route second pass (stopped),-4.1,-17,24.5,0,3746,,
 full-4,sign-off run after detailed route,-13.7,-23.7,-2.0,0,0,18410,121405
+cts-5,clock tree trials on the full-4 placement (tree5 to tree5e),,,,,,,
+full-5 tree,clock tree and repair,-242.5,-22461,10.0,,,,113766
