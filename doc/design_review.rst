@@ -214,7 +214,7 @@ planned has no run or script defined yet.
      - Open. The latest pad-free sink of the tree trials sits at 404 to 428
        ps at the tree stage. Moving the clock entry or cutting a gate level
        changes the plan and is not done in full-5.
-     - ``make clock-tree`` on full-5, latency by tap (runs/cts-5.rst)
+     - ``make clock-tree`` on full-5, latency by tap (run cts-5)
    * - T2
      - Clock wires are estimated with M7's figures, but leaf nets run on M2
        and M3 behind via stacks, so the tree is built on delays that are too
@@ -222,7 +222,7 @@ planned has no run or script defined yet.
      - medium
      - Leaf nets are short (at most 40 um clusters). The estimate is compared
        with the extracted arrivals of the routed run.
-     - full-5 tree stage against the sign-off extraction (runs/full-5.rst)
+     - full-5 tree stage against the sign-off extraction (run full-5)
    * - T3
      - Early branches are lifted only to the bottom of the window, 40 ps
        below the latest sink, so port registers can end up far from the
