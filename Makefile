@@ -22,7 +22,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(VARIANT) \
 	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)' TECH_LEF=$(TECH_LEF)
 
-.PHONY: synth floorplan place cts route finish stage-cts stage-grt stage-drt stage-eco stage-finish stage-gds ci ci-flow early check-floorplan image clean-flow cases model-check
+.PHONY: synth floorplan place cts route finish stage-cts stage-grt stage-drt stage-extract stage-eco stage-finish stage-gds ci ci-flow early check-floorplan image clean-flow cases model-check
 .PHONY: placed-cells gating-share clock-tree four-state power-ratio scan-sim stage-timing views views-readback hold-cells signoff
 .PHONY: regress formal
 
@@ -63,12 +63,19 @@ stage-finish: $(TECH_LEF)
 stage-gds: $(TECH_LEF)
 	$(ORFS) do-gds
 
-# Timing ECO on the routed database of ECO_FROM with the sign-off command's parasitics, written as
-# the routed database of VARIANT; stage-finish and stage-gds then run on VARIANT.
+# Timing ECO on the routed database of ECO_FROM, written as the routed database of VARIANT;
+# stage-finish and stage-gds then run on VARIANT. stage-extract gives it the parasitics of ECO_FROM,
+# extracted as the sign-off run extracts them. The kit's rules have one corner, so the fast corner
+# reads the same file.
 ECO_FROM ?= base
-ECO_PARASITICS ?= build/signoff-full/parasitics
+ECO_PARASITICS ?= build/eco-parasitics/$(ECO_FROM)
 ECO_SETUP_MARGIN ?= 8
 ECO_HOLD_MARGIN ?= 4
+
+stage-extract:
+	EXTRACT_DB=$(FLOW_WORK)/results/asap7/recon/$(ECO_FROM)/5_route.odb EXTRACT_SPEF=$(abspath $(ECO_PARASITICS))/SS.spef \
+	  FLOW_HOME=$(FLOW_HOME) openroad -no_init -exit -threads $(NUM_CORES) flow/extract.tcl
+	cp $(ECO_PARASITICS)/SS.spef $(ECO_PARASITICS)/FF.spef
 
 stage-eco: $(TECH_LEF)
 	test "$(VARIANT)" != "$(ECO_FROM)"
@@ -150,9 +157,12 @@ views-readback:
 
 # FULL SIGN-OFF
 # Every step runs even after one fails, and the summary at the end gives each exit status.
-# SIGNOFF_RECORD=1 writes the run's figures to runs/signoff.csv.
+# SIGNOFF_RECORD=1 writes the run's figures to runs/signoff.csv. ECO=0 signs off the routed database
+# without the timing ECO.
+ECO ?= 1
+
 signoff:
-	VARIANT=$(VARIANT) NUM_CORES=$(NUM_CORES) SIGNOFF_CONFIG=$(SIGNOFF_CONFIG) SIGNOFF_RECORD=$(SIGNOFF_RECORD) scripts/signoff_full.sh
+	ECO=$(ECO) VARIANT=$(VARIANT) NUM_CORES=$(NUM_CORES) SIGNOFF_CONFIG=$(SIGNOFF_CONFIG) SIGNOFF_RECORD=$(SIGNOFF_RECORD) scripts/signoff_full.sh
 
 # REFERENCE MODEL
 cases:

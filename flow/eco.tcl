@@ -74,6 +74,100 @@ foreach net [dict values $touched] {
   }
 }
 utl::info FLW 950 "[llength $changed] new or resized cells, [dict size $touched] nets routed again"
+
+# PIN CONTACTS ON GCELL LINES
+# Kept wires have vertices on gcell lines, where the router's windows meet. A vertex on the M2 shape
+# of an SDFH pin (or on a macro pin) away from the pin's access point puts the pin into the window
+# beyond the line without an access point, and the first pass stops with DRT-1231 (data[45]/SI of
+# the release buffer, at x 255.36 um). Those nets are routed again.
+proc gcell_span {lines end value} {
+  set index [lsearch -sorted -integer -bisect $lines $value]
+  set low [lindex $lines $index]
+  if {$low == $value} {
+    return [list $value $value]
+  }
+  set high [lindex $lines [expr {$index + 1}]]
+  if {$high eq ""} {
+    set high $end
+  }
+  return [list $low $high]
+}
+
+set grid [$block getGCellGrid]
+set grid_x [lsort -integer [$grid getGridX]]
+set grid_y [lsort -integer [$grid getGridY]]
+set die [$block getDieArea]
+set decoder [odb::dbWireDecoder]
+set edge_nets {}
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+
+  # wire points by layer
+  set points {}
+  set layer ""
+  set last {}
+  $decoder begin $wire
+  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+                   $odb::dbWireDecoder_VWIRE]} {
+      set layer [[$decoder getLayer] getName]
+    } elseif {$op in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+      set last [lrange [$decoder getPoint] 0 1]
+      lappend points [list $layer {*}$last]
+    } elseif {$op in [list $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA]} {
+      set via [expr {$op == $odb::dbWireDecoder_VIA ? [$decoder getVia] : [$decoder getTechVia]}]
+      lappend points [list [[$via getBottomLayer] getName] {*}$last]
+      lappend points [list [[$via getTopLayer] getName] {*}$last]
+      set layer [[$decoder getLayer] getName]
+    }
+  }
+
+  # split points on a gcell line and a pin shape
+  foreach point [lsort -unique $points] {
+    lassign $point layer x y
+    if {$layer eq "M1" || ($x ni $grid_x && $y ni $grid_y)} {
+      continue
+    }
+    lassign [gcell_span $grid_x [$die xMax] $x] left right
+    lassign [gcell_span $grid_y [$die yMax] $y] bottom top
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      if {$x < [$box xMin] || $x > [$box xMax] || $y < [$box yMin] || $y > [$box yMax]} {
+        continue
+      }
+      if {[$box xMin] >= $left && [$box xMax] <= $right && [$box yMin] >= $bottom && [$box yMax] <= $top} {
+        continue
+      }
+      set on_pin 0
+      foreach {shape_layer rect} [join [$iterm getGeometries]] {
+        if {[$shape_layer getName] eq $layer && $x >= [$rect xMin] && $x <= [$rect xMax]
+            && $y >= [$rect yMin] && $y <= [$rect yMax]} {
+          set on_pin 1
+        }
+      }
+      lassign [[$iterm getInst] getLocation] origin_x origin_y
+      foreach access [$iterm getPrefAccessPoints] {
+        lassign [$access getPoint] access_x access_y
+        incr access_x $origin_x
+        incr access_y $origin_y
+        if {$access_x >= $left && $access_x <= $right && $access_y >= $bottom && $access_y <= $top} {
+          set on_pin 0
+        }
+      }
+      if {$on_pin} {
+        dict set edge_nets [$net getName] $net
+      }
+    }
+  }
+}
+foreach net [dict values $edge_nets] {
+  odb::dbWire_destroy [$net getWire]
+}
+utl::info FLW 952 "[dict size $edge_nets] nets with a pin contact on a gcell line routed again"
+
 global_route -end_incremental
 detailed_route -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
 check_antennas

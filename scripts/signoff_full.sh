@@ -33,9 +33,20 @@ make_target() {
 }
 
 # LAYOUT TO GDS
-# ORFS's finish target streams the GDS as well. The stage is run again on its own when a finish
-# from the stage targets left no GDS behind.
-step finish make_target finish
+# The timing ECO reads the routed database of VARIANT with its own extraction and writes the routed
+# database of VARIANT_eco, which is finished, streamed and signed off. ECO=0 signs off VARIANT as
+# routed. ORFS's finish target streams the GDS as well; the stage is run again on its own when a
+# finish left no GDS behind.
+if [ "${ECO:-1}" = 1 ]; then
+  step route make_target route
+  step extract make_target stage-extract ECO_FROM="$variant"
+  step eco make_target stage-eco VARIANT="${variant}_eco" ECO_FROM="$variant"
+  variant=${variant}_eco
+  step finish make_target stage-finish
+else
+  step finish make_target finish
+fi
+results=$root/build/flow/results/asap7/recon/$variant
 if [ ! -s "$results/6_final.gds" ]; then
   step gds make_target stage-gds
 fi
