@@ -1,130 +1,278 @@
 Integration of recon
 ====================
 
-``recon`` is one flat hard block between the entropy and prediction
-partition on its west side and the frame writeback engine on its east side.
-Its port behaviour is in the Interface of recon, and its sizes and budgets
-in the Plan of recon. These notes give what the SoC provides and what it gets.
+``recon`` is one flat hard block on ASAP7 with nine SRAM macros. It sits
+between the entropy and prediction partition on its west side and the frame
+writeback engine on its east side, and runs at 1.125 GHz. Its port behaviour
+is specified in the Interface of recon, and its budgets in the Plan of recon.
+
+Every figure here comes from full-4 (commit 7a88271), the routed database
+from which ``make views`` wrote the hand-off views (GDS, abstract LEF, Liberty
+at SS, TT and FF, netlist, SPEF, and the SDC of both modes), all of which read
+back. Where we measured a figure on that database ourselves, the text says
+so. full-4 is not signed off. Its setup misses by 13.7 ps at SS on 6 internal
+endpoints, its hold by 2.0 ps at FF on 4 scan paths, and its insertion delay
+is 452 ps against the 350 ps of the specification. The outline, the pin sides
+and the supply straps are fixed by the flow, while pin and macro positions
+may move in the next layout.
+
+Outline and pins
+----------------
+
+The die is 321.30 x 161.73 um, with the core 1.08 um in from every edge. The
+block routes signals on M1 to M7 and its grid on M8 and M9. The abstract LEF
+obstructs M1 to M9 over the whole die, so the SoC routes nothing across the
+block. Pins are taken from that LEF, with positions along the edge from the
+south-west corner.
+
+===== ======================================== ==== ============ ===================
+Edge  Ports                                    Pins Layers       Along the edge (um)
+===== ======================================== ==== ============ ===================
+West  core_clk, axi_clk, core_rst_n, axi_rst_n 4    M4           y 4.62 to 4.91
+West  rec_*                                    66   M4 50, M6 16 y 39.06 to 79.79
+West  pred_*                                   66   M4           y 69.23 to 79.50
+West  coef_*, blk_*                            101  M4 85, M6 16 y 80.91 to 89.00
+East  out_*                                    97   M4 62, M6 35 y 2.89 to 55.02
+North s_axi_*                                  106  M5 100, M7 6 x 2.06 to 320.46
+South scan_en, scan_in, scan_out               17   M5 10, M7 7  x 2.03 to 19.98
+===== ======================================== ==== ============ ===================
+
+The AXI handshakes and strobes lie at x 131.9 to 139.5 um, with read data
+west of them and addresses and write data east of them. The entropy and
+prediction partition goes against the west edge and the writeback engine
+against the east edge.
+
+The nine macros stand as follows. The transposes are 33.25 x 46.80 um, the
+line macros 16.72 x 84.00 um and reach the north edge of the core, and the
+column macro is 16.72 x 21.60 um.
+
+======================================= =============== =============== ===========
+Instance                                Macro           Lower-left (um) Orientation
+======================================= =============== =============== ===========
+u_transform/u_transpose/g_macro[0]      fakeram7_64x256 (67.53, 113.83) R180
+u_transform/u_transpose/g_macro[1]      fakeram7_64x256 (67.53, 1.10)   MY
+u_deblock/u_engine/g_luma_line[0]       fakeram_256x128 (195.90, 76.63) R180
+u_deblock/u_engine/g_luma_line[1]       fakeram_256x128 (220.61, 76.63) MX
+u_deblock/u_engine/g_luma_line[2]       fakeram_256x128 (237.37, 76.63) R180
+u_deblock/u_engine/g_luma_line[3]       fakeram_256x128 (262.03, 76.63) MX
+u_deblock/u_engine/g_chroma_line[0]     fakeram_256x128 (278.79, 76.63) R180
+u_deblock/u_engine/g_chroma_line[1]     fakeram_256x128 (303.46, 76.63) MX
+u_deblock/u_engine/u_column             fakeram7_128x64 (230.93, 1.10)  R0
+======================================= =============== =============== ===========
 
 Clocks
 ------
 
-============ ========== ========================================================
-Port         Frequency  Relation
-============ ========== ========================================================
-core_clk     1.125 GHz  main clock, 888.9 ps
-axi_clk      562.5 MHz  core_clk divided by 2, edge-aligned, from the same source
-============ ========== ========================================================
+``core_clk`` runs at 1.125 GHz (888.9 ps). ``axi_clk`` runs at 562.5 MHz and
+is ``core_clk`` divided by 2, from the same source and edge-aligned. Every
+path between the two clocks is timed in one ``core_clk`` period, so the SoC
+must deliver ``axi_clk`` rising with every other ``core_clk`` edge at our
+pins. Both enter at the south end of the west edge, where the SoC clock spine
+drops in. There is no asynchronous crossing inside the block.
 
-There is no asynchronous crossing inside the block. Every path between the
-two clocks is timed in one ``core_clk`` period, so the SoC must deliver
-``axi_clk`` as the divided clock itself, rising with every other
-``core_clk`` edge at the block's pins. Both clocks enter on the west edge at
-its south end, where the SoC clock spine drops in. Inside, each tree is
-specified at 350 ps of insertion (330 ps planned) and 80 ps of skew. The
-current tree (cts-4) reaches 465 ps on ``core_clk`` and 453 ps on
-``axi_clk`` at the slow corner, with 44 ps and 24 ps of skew, so the SoC
-must allow about 120 ps more latency until the trunk is shortened. The
-views in ``make views`` carry the measured latency.
+The port budgets count from the mean clock arrival at our registers, so the
+SoC tree must treat each clock pin as a sink with the mean latency below and
+bring its own boundary registers to the same arrival. The table gives the
+late arrival (with the 1.05 derate of the SDC) at every register and latch
+clock pin, the nine SRAM clock pins included, and at the registers that meet
+a port. The last column is the early mean (0.95 derate). ``core_clk`` has
+18,672 sinks (327 port registers) and ``axi_clk`` 106 (44).
 
-Resets
-------
+======== ====== ======== =============== ============== ============== ==========
+Clock    Corner Mean     Range, all      Mean, port     Range, port    Mean,
+                (ps)     sinks (ps)      registers (ps) registers (ps) early (ps)
+======== ====== ======== =============== ============== ============== ==========
+core_clk SS     411.8    385.2 to 452.3  418.6          410.0 to 427.3 347.8
+core_clk TT     309.4    290.1 to 350.5  312.1          306.1 to 320.2 262.4
+core_clk FF     251.9    233.8 to 293.0  251.0          245.1 to 258.7 214.4
+axi_clk  SS     402.5    395.1 to 429.5  403.2          395.1 to 408.3 346.4
+axi_clk  TT     308.1    302.2 to 322.4  308.7          302.2 to 312.7 265.7
+axi_clk  FF     254.0    248.9 to 262.1  254.5          248.9 to 257.8 219.5
+======== ====== ======== =============== ============== ============== ==========
 
-``core_rst_n`` and ``axi_rst_n`` are active low and may be driven from any
-source. Each is sampled by a two-stage synchronizer on its own clock, on
-assertion and on release, and takes effect at the second rising edge that
-samples the new level. Both clocks must run while a reset is held, for at
-least four edges of its clock. The reset ports carry the default input
-budget, so a synchronous driver is timed and an asynchronous one is absorbed
-by the synchronizer.
-
-* At power-up, assert both resets with both clocks running, then release
-  them in either order.
-* Software writes ``PIC_SIZE`` after the AXI reset ends. The upstream may
-  offer the first ``PICTURE`` beat as soon as the core reset ends. The beat
-  waits with ``blk_ready`` low until a valid size is present.
-* A core reset alone abandons the picture in flight, and the upstream must
-  restart it from its ``PICTURE`` beat. A beat that moved on the two edges
-  before the reset took effect is lost with it.
-* An AXI reset alone returns the registers to their reset values and lets
-  the picture in flight complete with the configuration it sampled.
+These were measured on the full-4 database with its SPEF (``6_final.odb``,
+``6_final.spef``, functional SDC, one OpenROAD run a corner) by
+``scripts/clock_latency.sh SS TT FF``. The SS maxima equal the routed figures
+of full-4 (452.3 ps and 429.5 ps). The clock-tree figures in the Liberty
+models (SS ``core_clk`` 333.0 to 422.2 ps) are taken without the BUFx4 driver
+on the clock port, so the SoC should balance to this table instead.
 
 Port timing
 -----------
 
-Budgets count from the mean clock arrival at the block's registers, not
-from the clock pin, because both neighbours balance to the same tree. The
-block's port registers sit within 44 ps of that mean. Every port is a flop
-and wire, with only the reset qualification on ready and valid.
+Every input port drives a register, or the enable of its interface's
+registers, and every output comes from a register. The only logic on a port
+path is the reset qualification of ready and valid. The table gives the
+plan's budgets, counted from the mean clock arrival, and the worst slack that
+we measured against them on the full-4 database with the same command as the
+clock latency, setup at SS and hold at FF.
 
-=============================== ========= ===================== =========================
-Ports                           Clock     Input arrives by      Output valid by
-=============================== ========= ===================== =========================
-coef_*, blk_*, out_*            core_clk  355 ps after the edge 400 ps before the next
-pred_*, rec_*                   core_clk  445 ps after the edge 400 ps before the next
-core_rst_n, axi_rst_n           own clock 355 ps after the edge
-s_axi_*                         axi_clk   800 ps after the edge 800 ps before the next
-scan_en, scan_in, scan_out      shift     3 ns after the edge   3 ns before the next
-=============================== ========= ===================== =========================
+============================== ========= ======================== ======== =======
+Ports                          Clock     External budget          Setup SS Hold FF
+============================== ========= ======================== ======== =======
+coef_*, blk_* in               core_clk  arrive 355 ps after      58.7 ps  11.4 ps
+pred_*, rec_ready in           core_clk  arrive 445 ps after      25.2 ps  18.5 ps
+out_ready in                   core_clk  arrive 355 ps after      66.2 ps  8.5 ps
+s_axi_* in                     axi_clk   arrive 800 ps after      572.7 ps 13.0 ps
+coef_ready, blk_ready out      core_clk  valid 400 ps before next 143.5 ps 59.7 ps
+pred_ready, rec_* out          core_clk  valid 400 ps before next 154.4 ps 42.7 ps
+out_* out                      core_clk  valid 400 ps before next 131.9 ps 63.5 ps
+s_axi_* out                    axi_clk   valid 800 ps before next 650.9 ps 41.8 ps
+============================== ========= ======================== ======== =======
 
+Every port path meets its budget. The tightest setup is ``rec_ready`` into
+the enable of a clock gate in the return port, and the outputs are limited by
+the reset qualification. In ``func`` the scan ports take the ``coef_*``
+budgets, and in ``shift`` every port has 3 ns against the 10 ns scan clock.
 Inputs are characterized with a BUFx4 (LVT) driver and outputs with a 5 fF
-load. In ``func`` the scan ports take the ``coef_*`` budgets.
+load.
 
-Placement
----------
+The Liberty views (``recon_ss.lib``, ``recon_tt.lib``, ``recon_ff.lib``) give
+each port's timing at the port, counted from the clock at our clock pin, so
+our insertion delay is inside every arc. A negative setup means that data may
+arrive after the edge at the pin. The worst port of each interface at SS
+(clock to output at 5 fF) is:
 
-The block is a 2:1 rectangle, long side east-west. Sized at 54% utilization
-from the synthesized netlist, the die is 319.14 x 160.65 um and the core
-316.98 x 158.49 um, 1.08 um in from each edge. The LEF abstract gives the
-final outline.
+========== ================= ========== ================ ========== ================
+Interface  Worst setup port  Setup (ps) Worst hold port  Hold (ps)  Clock to out (ps)
+========== ================= ========== ================ ========== ================
+coef_*     coef_data[45]     0.0        coef_data[28]    263.2      695.3 (coef_ready)
+blk_*      blk_valid         -55.5      blk_data[22]     273.1      700.8 (blk_ready)
+pred_*     pred_valid        -78.4      pred_valid       270.7      686.8 (pred_ready)
+rec_*      rec_ready         -46.6      rec_ready        269.6      595.4 (rec_valid)
+out_*      out_ready         -1.9       out_ready        243.3      713.1 (out_valid)
+s_axi_*    s_axi_bready      -54.8      s_axi_araddr[9]  266.4      672.6 (s_axi_awready)
+========== ================= ========== ================ ========== ================
 
-=========== ================================================ =====
-Edge        Ports                                            Pins
-=========== ================================================ =====
-West        core_clk and axi_clk at the south end, then      237
-            resets, pred_*, rec_*, coef_*, blk_*
-East        out_*                                            97
-North       s_axi_*, within 57 um of the west end            106
-South       scan_en, scan_in, scan_out, at the west end      17
-=========== ================================================ =====
+The hold figures are large because our tree is inside them. They are met when
+the SoC registers that drive our inputs are balanced to the mean arrival
+above.
 
-Place the entropy and prediction partition against the west edge and the
-writeback engine against the east edge. The block routes its signals on M1
-to M7 and uses M8 and M9 for its supply, so SoC signals route around it.
+Resets
+------
 
-Power
------
+``core_rst_n`` resets the ``core_clk`` domain and ``axi_rst_n`` the register
+bank. Both are active low and may be asserted asynchronously. Each is
+sampled by its own two-flop synchronizer (``u_core_reset``, ``u_axi_reset``)
+when it falls and when it rises. The internal reset is active from the
+second rising edge at which the port is sampled low until the second rising
+edge at which it is sampled high. The SDC bounds each reset port by one
+period of its clock and gives it no hold relation. Both clocks must run while
+a reset is held, for at least four edges of its clock.
 
-VDD and VSS pins are M9 straps over the whole block. The block holds its own
-static drop to 3% a rail (18.9 mV at 0.63 V), counted from its M9 pins. The
-drop of the SoC grid up to those pins adds to it and must come out of the
-chip's remaining budget. The planned full-load draw is 58 to 98 mW, 92 to
-156 mA, of which 18 mW is the nine SRAMs.
+* At power-up, assert both resets with both clocks running, then release them
+  in either order.
+* While a domain's internal reset is active, its ready and valid outputs are
+  0, so no port takes or offers a beat. A beat that moved on one of the two
+  edges before the reset took effect is lost with the rest of the state.
+* From the first edge after the core reset ends, ``coef_ready``,
+  ``blk_ready`` and ``pred_ready`` may rise. A beat offered in that first
+  cycle is accepted as soon as the block can take it. The upstream must
+  restart its picture from the ``PICTURE`` beat, and no other block-info beat
+  may be sent before it.
+* ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` rise in the first
+  ``axi_clk`` cycle after the AXI reset ends. An address and data held
+  through the reset move on that first edge.
+* A core reset alone abandons the picture in flight and clears the status,
+  error flags and picture counter. The registers keep their values.
+* An AXI reset alone returns the registers to their reset values. A picture
+  already started completes with the configuration it sampled. A ``PICTURE``
+  beat waits (``STATUS.CONFIG_WAIT``) until software has written a valid
+  ``PIC_SIZE`` after the reset, and ``blk_ready`` may take at most two more
+  beats before it falls.
+
+Power and supply
+----------------
+
+The table gives the power of each case on the routed netlist with its
+parasitics, from the bench's ``workload``, ``idle`` and ``partial`` (1080p60)
+runs (full-4, ``make power-ratio``). The SRAMs are left out of the measured
+figures, and their column is an estimate of 2 mW a macro at full load scaled
+by chip-enable time, from a typical-only model. Share is the cells' power
+against full load at the same corner. All other figures are in mW.
+
+========= ====== ===== ========= ===== ======= ===== ========= =====
+Case      Corner Clock Registers Logic Leakage Cells Share     SRAM
+========= ====== ===== ========= ===== ======= ===== ========= =====
+Full load TT     17.09 5.05      5.10  0.36    27.58 100%      18.00
+Full load SS     13.84 4.12      4.29  2.49    24.74 100%      18.00
+Idle      TT     1.37  0.12      0.00  0.48    1.98  7.17%     0
+Idle      SS     1.12  0.10      0.00  3.35    4.57  18.46%    0
+1080p60   TT     4.32  1.00      0.93  0.39    6.63  24.05%    2.57
+1080p60   SS     3.50  0.82      0.78  2.74    7.84  31.68%    2.57
+========= ====== ===== ========= ===== ======= ===== ========= =====
+
+The idle and 1080p60 limits (15% and 40%) are judged at TT. At SS leakage
+makes up most of the idle figure.
+
+The supply enters on 30 vertical M9 straps, 1.6 um wide, running y 1.07 to
+160.66 um. VSS straps start at x = 2.28 um and VDD straps at x = 5.48 um,
+each every 21.6 um, 15 of each. Inside, M8 straps of the same width and pitch
+run east-west, and M7, M6 and M5 straps carry the supply down to the M1 and
+M2 rails. The M9 obstruction of the LEF covers the straps, so the SoC must
+join them end-on at the north and south edges, with its own M9 straps of the
+same width on the same x positions.
+
+The sign-off IR check of full-4 (static, 73.8 mW at 0.70 V with the SRAMs as
+their Liberty states them, ideal supplies at every M9 pin shape) found the
+worst drop at the column SRAM, 11.0 mV (1.57%) on VDD and 9.7 mV (1.39%) on
+VSS. Of the 18.9 mV that 3% a rail gives at 0.63 V, that leaves the SoC grid
+up to our pins 7.9 mV on VDD and 9.2 mV on VSS.
 
 Scan and modes
 --------------
 
-The block has two modes. In ``func`` the clocks run at 1.125 GHz and
-562.5 MHz and ``scan_en`` is 0. In ``shift`` ``scan_en`` is 1 and both clock
-ports carry the 100 MHz scan clock. The block has eight balanced scan chains of about 2,260 flops, from
-``scan_in[i]`` to ``scan_out[i]``. A chain that passes from ``core_clk`` to
-``axi_clk`` flops has a lockup latch inside the block. The SRAMs and the
-reset synchronizers are not on the chains. The SoC test controller must hold
-``scan_en`` at 0 in functional operation.
+In ``func`` the clocks run at 1.125 GHz and 562.5 MHz and ``scan_en`` must be
+held at 0. In ``shift`` ``scan_en`` is 1 and both clock ports carry the
+100 MHz scan clock. Every clock gate takes ``scan_en`` on its test enable, so
+all gates are open in shift.
 
-Views
------
+===== ====== ============ =====================================
+Chain Flops  At scan_out  Clock
+===== ====== ============ =====================================
+0-3   2,346  as shifted   ``core_clk``
+4-6   2,345  inverted     ``core_clk``
+7     2,345  inverted     ``axi_clk`` then ``core_clk``, lockup
+                          latch ``scan_lockup_7_0`` between
+===== ====== ============ =====================================
 
-None of the hand-off views exists yet. The measured idle, 1080p60 and
-full-load power will stand in the Measured table of the Plan of recon.
+The chains hold 18,764 scan flops (18,661 on ``core_clk`` and 103 on
+``axi_clk``) from ``scan_in[i]`` to ``scan_out[i]``. A chain of odd length
+arrives inverted, because the scan flop shifts its inverted input to QN. A
+load takes 2,346 cycles (23.5 us at 100 MHz). The four reset synchronizer
+flops and the SRAMs are not on the chains. The shift simulation passes all
+eight chains on the routed netlist (full-4, ``make scan-sim``).
 
-============= ============================================= ==================================
-View          Content                                       Status
-============= ============================================= ==================================
-GDS           routed layout                                 to be produced by ``make views``
-LEF abstract  outline, pins, M1 to M9 obstructions          to be produced by ``make views``
-Liberty       port timing at SS and FF                      to be produced by ``make views``
-Netlist       final Verilog netlist with scan               to be produced by ``make views``
-SPEF          extracted parasitics of the routed block      to be produced by ``make views``
-SDC           constraints by mode (func, shift)             to be produced by ``make views``
-============= ============================================= ==================================
+full-4 was stitched in placement order, in bands from south to north with
+both chain ends at the west end near the scan ports. The flow now stitches
+each chain again after the clock tree, so that the flops of one clock net
+follow each other. Chain ends, lengths and the lockup latch stay, but the
+order inside a chain changes, so test patterns must be generated from the
+netlist that is handed over with the layout.
+
+What was not checked or rests on an estimate
+--------------------------------------------
+
+* The SRAM views are typical only. Every SRAM arc at SS and FF is the typical
+  figure derated by 10% either way, and the SRAM power is the 2 mW a macro
+  estimate.
+* The SRAMs are the kit's abstract macros, so nothing inside them is checked
+  by DRC or LVS.
+* DRC ran on 113 of the die's 561 windows and found one V1 corner-spacing
+  marker. The other windows are unchecked.
+* The platform's extraction rules hold one corner, so ``recon_ss.spef`` and
+  ``recon_ff.spef`` are the same extraction. Every corner's figures here rest
+  on it.
+* The SDCs source ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``, which
+  takes the register nearest the mean clock arrival as the reference of the
+  port delays, so they read back only on the build machine. Elsewhere, use
+  ``-clock`` alone with the mean latency above.
+* The power ratios are judged at TT on short windows of the bench (the
+  1080p60 window is three CTU periods, not a frame).
+* Timing is not signed off (setup -13.7 ps at SS, hold -2.0 ps at FF), and
+  the insertion delay is 102 ps over the specification's 350 ps.
+* The netlist of full-4 is proved equivalent to the synthesized netlist, but
+  not yet to the RTL. Its synthesis predates the change that keeps a named
+  flop for every RTL register, and 6,336 of 18,520 next states fail.
+* The port slack above was measured in ``func`` only. The ``shift`` budgets
+  rest on the sign-off run.
