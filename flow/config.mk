@@ -61,7 +61,9 @@ export POST_PDN_TCL = $(RECON_FLOW)/pdn_check.tcl
 # The stock metrics took 8 of the 17 minutes after global placement; placed.tcl writes the figures used.
 export SKIP_REPORT_METRICS = 1
 export PLACE_DENSITY = 0.50
+export PRE_GLOBAL_PLACE_TCL = $(RECON_FLOW)/column_fence.tcl
 export POST_GLOBAL_PLACE_TCL = $(RECON_FLOW)/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL = $(RECON_FLOW)/column_release.tcl
 export POST_DETAIL_PLACE_TCL = $(RECON_FLOW)/placed.tcl
 
 # CLOCK TREE AND REPAIR
