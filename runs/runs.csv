@@ -16,3 +16,5 @@ full-3,detailed route second pass (stopped),-4.1,-17,24.5,0,3746,,
 full-4,sign-off run after detailed route,-13.7,-23.7,-2.0,0,0,18410,121405
 cts-5,clock tree trials on the full-4 placement (tree5 to tree5e),,,,,,,
 full-5 tree,clock tree and repair,-242.5,-22461,10.0,,,,113766
+place-6,detailed placement (column fence trial),-84.1,-1287,,,,,
+full-5,global route (stopped for the placement),-61.1,-228.1,-4.8,0,,,
