@@ -9,16 +9,18 @@ line buffers, two transpose memories and one column buffer.
 
 ![routed layout of full-4](runs/full-4.png)
 
-**Status: not signed off.** The RTL passes its testbench, coverage and
-mutant runs and is proposed for freeze at commit ef94da8. full-4 is the
-first complete pass: the cts-4 tree, global and detailed routing with no
-marker left, fill, GDS, the hand-off views and the full sign-off run in
-both modes. The sign-off command passed 25 checks and failed three: slack
-(-13.7 ps setup at SS on 6 endpoints, -2.0 ps hold at FF on 4), one V1
-corner-spacing marker in the sampled DRC windows, and `rtl`, whose cause
-in synthesis is found and fixed for the next layout. Insertion delay
-(452 ps against 350 ps) and the cell count (121,405 placed cells against
-52,000) are the large misses. The figures below name the run that made
+**Status: not signed off.** The last full sign-off run is full-4 (commit
+7a88271): the sign-off command passed 25 checks and failed slack (-13.7 ps
+setup at SS, -2.0 ps hold at FF), one V1 corner-spacing marker in the
+sampled DRC windows, and `rtl`. Since then the synthesis keeps a named flop
+for every RTL register (the `rtl` check proves the synthesized netlist), the
+router has the V1 corner rule, the clock tree is balanced end to end with the
+scan chains stitched again after it (122 pads and 2,559 hold cells against
+988 and 8,918, placed cells 113,766 against the budget of 116,656), and the
+column transform is fenced in global placement (-84 ps against -557 ps with
+ideal clocks). full-5 took the frozen netlist to global route and stopped for
+its placement; full-6 carries every fix. Insertion delay is still about 420
+ps against 350 ps at the tree stage. The figures below name the run that made
 them and its commit; `runs/` holds the records.
 
 ## Targets and results
@@ -99,11 +101,16 @@ needs and calls it.
 | `make ci` | the test command above |
 | `make place`, `cts`, `route`, `finish` | the flow up to a stage, from a clean checkout |
 | `make stage-cts`, `stage-grt`, `stage-drt`, `stage-finish`, `stage-gds` | one stage from the saved database of the stage before |
-| `make stage-eco VARIANT=eco` | timing ECO on the routed database of `ECO_FROM` (default `base`) with the sign-off run's parasitics, written as the routed database of `VARIANT`; then `stage-finish` and `stage-gds` on that variant |
+| `make stage-extract ECO_FROM=...` | parasitics of the routed database of `ECO_FROM`, extracted as the sign-off run extracts them |
+| `make stage-eco VARIANT=... ECO_FROM=...` | timing ECO on the routed database of `ECO_FROM` with those parasitics, written as the routed database of `VARIANT`; then `stage-finish` and `stage-gds` on that variant |
 | `make stage-timing STAGE_DB=... TIMING_CORNER=SS` | setup and hold of a stage's database with the sign-off SDC, from global-route parasitics or `STAGE_SPEF` |
-| `make signoff` | rebuilds to GDS, runs `signoff run`, the own scripts and `make views`, and fails if any step fails |
+| `make signoff` | rebuilds to the routed database, runs the timing ECO on it (`ECO=0` leaves it out), finishes and streams GDS, runs `signoff run`, the own scripts and `make views`, and fails if any step fails |
 | `make views` | GDS, abstract LEF, Liberty (SS, TT, FF, each corner in its own OpenROAD run), netlist, SPEF and SDC in `build/views/` |
+| `make views-readback` | reads the views back: LEF and each Liberty in a one-instance wrapper, GDS against the LEF |
 | `make placed-cells`, `gating-share`, `clock-tree`, `power-ratio`, `four-state`, `scan-sim`, `check-floorplan` | the own checks; `DB=` names the database |
+| `make hold-cells DB=...` | hold cells by class: SRAM inputs, scan hops, functional paths |
+| `make regress` | the long regressions outside CI: a 3840x192 picture and a full 1920x1080 picture against the model |
+| `make formal` | the proof that control mutant 104 changes no output under the interface's beat order |
 
 `make signoff` ran once to the end on full-4 (commit 7a88271): the views
 were written, and the step summary failed on the sign-off verdict, the
@@ -112,12 +119,14 @@ routed wires, since fixed.
 
 ## What is open
 
-See `signoff/pending` and the last run records. In short: the timing
-misses of the sign-off run, left to the ECO stage; one DRC marker; the
-`rtl` check until a layout of the changed synthesis exists; insertion
-delay, 452 ps against 350 ps, set by the trunk from the southwest clock
-entry; and the cell count, about 2.3 times the plan's 52,000. The
-interface says that the return never waits on the filter, but the
-`latency` run saw the return stall for about 10 cycles on a 16x16 chroma
-TU at the right picture edge while the deblocking unit sent its edge
-windows; the bench does not judge this yet.
+See `signoff/pending` and the last run records. In short:
+
+- no sign-off run of a layout of the frozen netlist yet, so `rtl`, the DRC
+  rule and the setup and hold misses of full-4 are not yet shown closed;
+- insertion delay, about 420 ps against 350 ps at the tree stage, set by the
+  trunk from the south-west clock entry (190 to 220 ps) and two gate levels;
+- the timing ECO works on a crop around the pin that stopped it, but its
+  full-size route needs about 25 GB and two hours, and has not finished;
+- a prepared RTL change that registers the deblocking engine's write
+  selects a cycle ahead (branch `enable-select`), not yet laid out;
+- DRC is judged on sampled windows only.
