@@ -277,10 +277,12 @@ utl::info FLW 947 "$kept clock buffers kept through repair"
 
 # REPAIR
 # Every SRAM input needs 50 ps of hold at every corner, so the HB delay cells, which the platform
-# bars, are freed for the hold repair. RECON_CTS_REPAIR = 0 leaves the repair out while the tree
-# itself is judged.
+# bars, are freed for the hold repair. The re-stitch and the supply connect change nets after the
+# last estimate, so the wires are estimated again (repair stopped on EST-0104 without it).
+# RECON_CTS_REPAIR = 0 leaves the repair out while the tree itself is judged.
 if {![env_var_equals RECON_CTS_REPAIR 0]} {
   unset_dont_use [get_lib_cells */HB*]
+  estimate_parasitics -placement
   repair_timing_helper
   detailed_placement
   check_placement -verbose
