@@ -158,11 +158,12 @@ views-readback:
 # FULL SIGN-OFF
 # Every step runs even after one fails, and the summary at the end gives each exit status.
 # SIGNOFF_RECORD=1 writes the run's figures to runs/signoff.csv. ECO=0 signs off the routed database
-# without the timing ECO.
+# without the timing ECO, and LAYOUT=0 the GDS that the stage targets left, without a rebuild.
 ECO ?= 1
+LAYOUT ?= 1
 
 signoff:
-	ECO=$(ECO) VARIANT=$(VARIANT) NUM_CORES=$(NUM_CORES) SIGNOFF_CONFIG=$(SIGNOFF_CONFIG) SIGNOFF_RECORD=$(SIGNOFF_RECORD) scripts/signoff_full.sh
+	LAYOUT=$(LAYOUT) ECO=$(ECO) VARIANT=$(VARIANT) NUM_CORES=$(NUM_CORES) SIGNOFF_CONFIG=$(SIGNOFF_CONFIG) SIGNOFF_RECORD=$(SIGNOFF_RECORD) scripts/signoff_full.sh
 
 # REFERENCE MODEL
 cases:

@@ -37,7 +37,10 @@ make_target() {
 # database of VARIANT_eco, which is finished, streamed and signed off. ECO=0 signs off VARIANT as
 # routed. ORFS's finish target streams the GDS as well; the stage is run again on its own when a
 # finish left no GDS behind.
-if [ "${ECO:-1}" = 1 ]; then
+# LAYOUT=0 signs off the GDS that the stage targets left in VARIANT, without a rebuild.
+if [ "${LAYOUT:-1}" = 0 ]; then
+  :
+elif [ "${ECO:-1}" = 1 ]; then
   step route make_target route
   step extract make_target stage-extract ECO_FROM="$variant"
   step eco make_target stage-eco VARIANT="${variant}_eco" ECO_FROM="$variant"
