@@ -1,5 +1,5 @@
 cts-5: clock tree balanced end to end, chains stitched again after the tree
-=========================================================================
+===========================================================================
 
 full-4 routed with 452.3 ps of insertion on ``core_clk`` and 8,918 hold cells,
 7,059 of them on scan hops (``make hold-cells`` on the cts-4 tree). The
