@@ -26,6 +26,8 @@ hops::
    u_transform/u_column/g_combine[3].u_combine/_1599_/Y   XOR2x2   305.6   1.6
    u_transform/u_column/g_combine[3].even_slots[20]/D      SDFHx1   182.5  69.7
 
+.. image:: place-6.png
+
 Cause
 -----
 
