@@ -1,3 +1,9 @@
+# ROUTING LAYERS
+# The floorplan stores the layer ranges in the database, and a database that lost them routed signals
+# on M8, M9 and the pad layer (full-6). They are set again before every route.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
 # CLOCK WIRE RULE
 # M2 to M6 allow rectangles only (RECTONLY), and the double-width clock wires break that where they
 # meet vias and pins: the first routing pass of the tree's nets left 20,641 such markers on M5. The

@@ -1,3 +1,9 @@
+# ROUTING LAYERS
+# The floorplan stores the layer ranges in the database, and a database that lost them routed signals
+# on M8, M9 and the pad layer (full-6). They are set again before every route.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
 # LAYER ADJUSTMENTS
 # full-1r left 40,429 violations after the first pass of detailed routing, most of them end-of-line
 # and short markers on M2 and M3 next to cell pins, while M4 to M7 carried 6 to 30% of their tracks.
