@@ -56,6 +56,9 @@ transform's combine units, whose logic the placement had spread::
    u_transform/u_column/g_combine[0].even_slots[70]$_DFFE_PP_/D  -55.65 (VIOLATED)
    u_transform/u_column/g_combine[3].even_slots[20]$_DFFE_PP_/D  -47.09 (VIOLATED)
 
-Global route repair took 36 minutes, most of it in hold repair (1,450
+The round trip also lost the routing layer ranges that the floorplan
+stores, so global route used M8 and M9 and did not hold the clock nets to M6
+and M7 (found in full-6; the figures above are optimistic). Global route
+repair took 36 minutes, most of it in hold repair (1,450
 iterations on 1,365 endpoints). No detailed route, extraction or sign-off
 ran on this database.

@@ -1,5 +1,5 @@
-full-6: frozen netlist with the column fence, to GDS and the sign-off run
-=========================================================================
+full-6: frozen netlist with the column fence, stopped in detailed route
+=======================================================================
 
 full-6 is the layout of the frozen netlist (RTL ef94da8, synthesis of
 3802c29) that carries every fix since full-4: the frozen outline, the V1
@@ -13,9 +13,7 @@ the supply rules added again (as in full-5). The flow is that of commit
 
    make stage-cts VARIANT=full6 NUM_CORES=8 CTS_SNAPSHOTS=1   # 20 minutes
    make stage-grt VARIANT=full6 NUM_CORES=8                   # 57 minutes
-   make stage-drt VARIANT=full6 NUM_CORES=14
-   make stage-finish stage-gds VARIANT=full6 NUM_CORES=8
-   make signoff LAYOUT=0 ECO=0 VARIANT=full6 NUM_CORES=4 SIGNOFF_RECORD=1
+   make stage-drt VARIANT=full6 NUM_CORES=14                  # stopped after 97 minutes
 
 The first tree run stopped in repair on ``[ERROR EST-0104] inconsistent
 parasitics state``: the re-stitch and the supply connect changed nets after
@@ -56,3 +54,45 @@ and at FF hold misses on a word register and one scan input::
 
    u_deblock/u_engine/luma_word_inverted[319]$_DFFE_PP_/D  -10.10 (VIOLATED)
    u_deblock/u_engine/g_parameters[0].qp[2]$_DFFE_PP_/SI   -9.90 (VIOLATED)
+
+These global route figures are optimistic, for the reason below.
+
+Routing layers lost in the DEF round trip
+-----------------------------------------
+
+Detailed route converged more slowly than full-4's (markers after each
+pass)::
+
+   full-4: 32,737  3,768  2,056    37     2     0
+   full-6: 34,167  4,630  3,040   683   494 (pass 4 at 80%)
+
+The marker table of pass 3 showed the cause: markers on M9, V9 and the pad
+layer, which no signal may use::
+
+   Viol/Layer          M1     M2     M3     V5     M9     V9    Pad
+   Metal Spacing        2      2     17      0      2      0     74
+   Min Step             0      0      0      0     77      0      0
+   Minimum Cut          0      0      0      0      0      0    426
+   Total wire length on LAYER M8 = 8597 um.
+   Total wire length on LAYER M9 = 7630 um.
+   Total wire length on LAYER Pad = 771 um.
+
+The floorplan stage stores the routing layer ranges in the database
+(``set_routing_layers``), and the DEF round trip that brought place-6 to the
+new tech LEF lost them: the block allowed M1 to the pad layer and had no clock
+range (``getMaxRoutingLayer`` 10 against 7 in full-4). Global route had
+already used M8 and M9 (1.8% and 1.4% of their tracks), and the clock nets
+were not held to M6 and M7, so neither full-5 nor full-6 tested the clock
+layer change. The run was stopped in the fifth pass. ``grt.tcl`` and
+``drt.tcl`` now set the ranges again before every route (fe9f63c); on the
+full-6 tree database that gives M2 to M7 and clocks on M6 and M7.
+
+What is next
+------------
+
+Global and detailed route again from full-6's ``4_cts.odb`` with the ranges
+set (about 60 and 90 minutes), then ``make stage-finish stage-gds`` and
+``make signoff LAYOUT=0 ECO=0 VARIANT=full6 SIGNOFF_RECORD=1``. A clean build
+from synthesis needs no DEF round trip. The sign-off SDC's setup and hold
+misses at global route are for the timing ECO, whose full-size route has not
+finished yet.

@@ -18,3 +18,4 @@ cts-5,clock tree trials on the full-4 placement (tree5 to tree5e),,,,,,,
 full-5 tree,clock tree and repair,-242.5,-22461,10.0,,,,113766
 place-6,detailed placement (column fence trial),-84.1,-1287,,,,,
 full-5,global route (stopped for the placement),-61.1,-228.1,-4.8,0,,,
+full-6,detailed route pass 4 (stopped: signal wires on M8/M9/pad layer),-21.9,-101.2,-10.1,0,494,,113244

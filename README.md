@@ -19,8 +19,11 @@ scan chains stitched again after it (122 pads and 2,559 hold cells against
 988 and 8,918, placed cells 113,766 against the budget of 116,656), and the
 column transform is fenced in global placement (-84 ps against -557 ps with
 ideal clocks). full-5 took the frozen netlist to global route and stopped for
-its placement; full-6 carries every fix. Insertion delay is still about 420
-ps against 350 ps at the tree stage. The figures below name the run that made
+its placement. full-6 carries every fix and met setup at the tree stage, but
+its detailed route was stopped: a DEF round trip that brought its placement to
+the new tech LEF had lost the routing layer ranges, and signal wires went onto
+M8, M9 and the pad layer (now set again before every route). Insertion delay
+is still about 425 ps against 350 ps at the tree stage. The figures below name the run that made
 them and its commit; `runs/` holds the records.
 
 ## Targets and results
@@ -123,6 +126,7 @@ See `signoff/pending` and the last run records. In short:
 
 - no sign-off run of a layout of the frozen netlist yet, so `rtl`, the DRC
   rule and the setup and hold misses of full-4 are not yet shown closed;
+  full-6 needs global and detailed route again from its tree database;
 - insertion delay, about 420 ps against 350 ps at the tree stage, set by the
   trunk from the south-west clock entry (190 to 220 ps) and two gate levels;
 - the timing ECO works on a crop around the pin that stopped it, but its
