@@ -35,9 +35,9 @@ them and its commit; `runs/` holds the records.
 | Mutants | 26 of 30 and 14 of 20 caught | pass (30 of 30, 19 of 20), 1 survivor, argued equivalent | full-4 sign-off run, 7a88271 |
 | Worst CTU, `bench_max_ctu_cycles` | at most 9,191 | 7,652 (ctu32, 12 multipliers) | `make ci`, ef94da8 |
 | Worst CTU scaled to 16 multipliers | at most 6,400 | 5,739 | full-4 sign-off run, 7a88271 |
-| Synthesized cells (ceiling 1.5 x 104,000) | at most 156,000 | 110,969 | full-4, 7a88271 |
-| Placed cells against the plan | about 52,000 | 121,405 on the routed database (miss) | full-4, 7a88271 |
-| Setup WNS after placement, SS, ideal clocks | at least -44 ps | -202 ps (miss) | place-5, ef94da8 |
+| Synthesized cells (ceiling 1.5 x 104,000) | at most 156,000 | 111,079 (frozen netlist) | full-5 synthesis, e96e650 |
+| Placed cells against the plan's budget | 116,656 | 121,405 on the routed database (miss); 113,244 at the tree stage | full-4, 7a88271; full-6 tree, 5f970e7 |
+| Setup WNS after placement, SS, ideal clocks | at least -44 ps | -84.1 ps (miss) | place-6, 89f59be |
 | Setup and hold WNS after global route, SS | 0 | +0.5 ps and +16.0 ps | full-4, 7a88271 (`make stage-timing`) |
 | Hold WNS after global route, FF | 0 | +10.0 ps | full-4, 7a88271 (`make stage-timing`) |
 | Setup WNS, sign-off, func, SS | 0 | -13.7 ps, 6 endpoints, TNS -23.7 ps (miss) | full-4 sign-off run, 7a88271 |
