@@ -38,3 +38,11 @@ if {$open_pins > 0} {
   utl::error FLW 949 "$open_pins supply pins without a net"
 }
 utl::info FLW 949 "[llength $kept] kept cells joined to the supply, no supply pin open"
+
+# REPAIR MARGINS AT GLOBAL ROUTE
+# full-6's global route repair ended clean against the flow's two-corner view, but the sign-off SDC
+# read one corner at a time on the same database left -21.9 ps of setup at SS (five release-unit
+# registers) and -10.1 ps of hold at FF. The repair after global route therefore works to 20 ps of
+# setup and 20 ps of hold margin (ps, the kit's unit); the tree stage keeps its own margins.
+set ::env(SETUP_SLACK_MARGIN) 20
+set ::env(HOLD_SLACK_MARGIN) 20
