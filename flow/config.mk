@@ -93,9 +93,10 @@ export POST_CTS_TCL = $(RECON_FLOW)/post_cts.tcl
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
-# Trunk and zone nets run on M6 and M7, which have about 0.6 times M5's resistance-capacitance product
-# per um; leaf nets and signals use M2 to M7. M8 and M9 carry only the supply.
-export MIN_CLK_ROUTING_LAYER = M6
+# Non-leaf clock nets stay off M2 and M3, which pin access crowds; leaf nets and signals use M2 to M7.
+# With M6 as the lowest clock layer, global route of full-6 overflowed at every non-leaf clock net
+# after 100 extra iterations; with M4 it had no overflow. M8 and M9 carry only the supply.
+export MIN_CLK_ROUTING_LAYER = M4
 export PRE_GLOBAL_ROUTE_TCL = $(RECON_FLOW)/grt.tcl
 # Global-route repair sets RECON_GRT_REPAIR = 0 on the command line to skip (SKIP_INCREMENTAL_REPAIR).
 export SKIP_INCREMENTAL_REPAIR = $(if $(filter 0,$(RECON_GRT_REPAIR)),1,0)
