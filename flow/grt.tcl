@@ -43,6 +43,6 @@ utl::info FLW 949 "[llength $kept] kept cells joined to the supply, no supply pi
 # full-6's global route repair ended clean against the flow's two-corner view, but the sign-off SDC
 # read one corner at a time on the same database left -21.9 ps of setup at SS (five release-unit
 # registers) and -10.1 ps of hold at FF. The repair after global route therefore works to 20 ps of
-# setup and 20 ps of hold margin (ps, the kit's unit); the tree stage keeps its own margins.
+# setup margin (ps, the kit's unit). Hold keeps the flow's 10 ps, because a 20 ps hold margin put
+# 13,074 endpoints under repair and passed 1,600 buffers within ten minutes.
 set ::env(SETUP_SLACK_MARGIN) 20
-set ::env(HOLD_SLACK_MARGIN) 20
