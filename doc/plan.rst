@@ -124,7 +124,7 @@ Planned size       full-5 synthesis                              111,079
 Trunk              roots, spines, ribs and taps of both clocks   38
 Gate copies        1,392 unit and leaf gates less 469            923
 Zone trees         buffers and loads of the tree builder         761
-SRAM clock buffers one BUFx16f a macro                           9
+SRAM clock buffers one BUFx12f a macro                           9
 Pads               BUFx4f delay buffers on early branches        988
 Hold cells         2 x 1,429                                     2,858
 Placed-cell budget 111,079 + 2,719 + 2,858                       116,656
@@ -403,9 +403,11 @@ Clock tree
 ----------
 
 Both clocks enter at the south-west corner. Each drives a root buffer at its
-port and a spine of BUFx16f repeaters, at most 100 um apart, that runs east
-at the height of the farthest tap. A rib leaves the spine at each zone column
-and ends in one tap per zone, at the centroid of the zone's registers. The
+port and a spine of BUFx12f repeaters in SLVT, at most 140 um apart, that runs
+east at the height of the farthest tap. A rib leaves the spine at each zone
+column and ends in one tap per zone, at the centroid of the zone's registers.
+At each column the spine wire drives the rib buffers beside the buffer that
+carries the spine on east, so a rib starts one stage below the spine. The
 core is cut into 4 x 2 zones, so ``core_clk`` has eight taps and ``axi_clk``
 one tap in each zone that holds its registers. The far taps lie 230 to 330 um
 from the entry.
@@ -419,13 +421,14 @@ repairs estimate clock wires with M7's figures. Leaf nets reach the register
 pins on the lower layers.
 
 Each unit gate (``recon_clock_gate``) gets a copy in every zone that holds its
-loads, placed beside the zone's tap, which drives it directly. A leaf gate
+loads, placed beside the zone's tap, which drives it directly. Unit gates and
+their copies are ICGx2 in SLVT. A leaf gate
 that synthesis infers for a register group is cut into clusters of at most 24
 registers within 40 um (half perimeter), and each cluster gets its own
-ICGx8DC copy on the same enable, which drives its registers without a tree.
-The tree builder makes the zone trees below the unit gate copies, with
-clusters of at most 30 sinks within 60 um. Each SRAM clock pin gets a BUFx16f
-beside it, hung one level above the nearest register leaf of its unit, so the
+ICGx8DC copy in SLVT on the same enable, which drives its registers without a
+tree. The tree builder makes the zone trees below the unit gate copies from
+SLVT buffers, with clusters of at most 30 sinks within 60 um. Each SRAM clock
+pin gets a trunk buffer beside it, hung one level above the nearest register leaf of its unit, so the
 SRAMs stop with their unit.
 
 The tree is balanced end to end. With every pad taken out, the latest sink
@@ -438,11 +441,11 @@ balanced together, since they are edge-aligned.
 =================== ======== =====================================
 Level               Budget   Notes
 =================== ======== =====================================
-Trunk to tap        180 ps   far east tap, about 0.5 ps/um
-Unit gate copy      35 ps    ICG beside the tap
-Zone tree           90 ps    two or three levels
-Leaf gate copy      35 ps    ICGx8DC drives its registers
-Latest sink         340 ps   limit 350 ps, 10 ps margin
+Trunk to tap        175 ps   far east tap, about 0.33 ps/um
+Unit gate copy      28 ps    ICG beside the tap
+Zone tree           107 ps   two or three levels
+Leaf gate copy      27 ps    ICGx8DC drives its registers
+Latest sink         337 ps   limit 350 ps, 13 ps margin
 =================== ======== =====================================
 
 The window of 40 ps in placement leaves 40 ps against the 80 ps skew limit
@@ -455,7 +458,7 @@ registers 315 to 345 ps, so the port registers landed 80 to 110 ps before the
 mean.
 
 A clock-gate enable loses the early arrival of the gate's clock. A unit gate
-copy sees its clock at its tap, at 150 to 250 ps, while its enable flop sees
+copy sees its clock at its tap, at 150 to 180 ps, while its enable flop sees
 it at up to 340 ps, so the enable has 888.9 - 27 - 190 - 65 - 50 (ICG setup)
 = 557 ps. It comes straight from a flop, one cycle ahead, with no logic after
 it. A leaf gate copy sees its clock one cell above its registers, but its
@@ -488,9 +491,11 @@ leakage.
 * At least 90% of flops sit behind a clock gate. Of about 10,000 flops only
   about 100 are ungated: the gate-enable flops, the reset synchronizers and
   the port and AXI handshake flops.
-* The Vt plan is LVT for flops, clock buffers, hold cells and most logic,
-  SLVT only where slack needs it (at most 32% of cells, 16,640 of 52,000),
-  and RVT for leakage recovery after closure.
+* The Vt plan is LVT for flops, clock pads, hold cells and most logic. The
+  clock path from the ports to the leaf gate copies is SLVT (about 1,970
+  cells), because in LVT it is 63 ps slower at SS. Elsewhere SLVT goes only
+  where slack needs it (at most 32% of cells, 16,640 of 52,000), and RVT is
+  for leakage recovery after closure.
 * The grid has M1 and M2 followpins, M5 and M6 straps over the rows, M7
   straps, and wide M8 and M9 straps that carry the supply to the block's
   pins on M9. The

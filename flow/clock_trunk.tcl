@@ -34,10 +34,12 @@ proc centroid {points} {
 # that no gated net crosses a zone. A leaf gate, which drives registers only, gets a copy for each
 # cluster of its registers in the stronger RECON_LEAF_DRIVER master and drives them without a tree.
 # This saves the two or three buffer levels that the builder puts under every gated net. Copies share
-# the enable and test enable. Returns a list of zone and gate pairs.
+# the enable and test enable. The other gates and their copies take the RECON_UNIT_DRIVER master.
+# Returns a list of zone and gate pairs.
 set ::leaf_registers $::env(RECON_LEAF_REGISTERS)
 set ::leaf_span [expr {$::env(RECON_LEAF_SPAN) * $dbu}]
 set ::leaf_master [[ord::get_db] findMaster $::env(RECON_LEAF_DRIVER)]
+set ::unit_master [[ord::get_db] findMaster $::env(RECON_UNIT_DRIVER)]
 set ::leaf_nets [dict create]
 set ::register_leaves [dict create]
 
@@ -127,6 +129,8 @@ proc split_gate {gate} {
       $server swapMaster $::leaf_master
       dict set ::leaf_nets [$net getName] 1
       dict lappend ::register_leaves [$gate getName] $zone $net
+    } else {
+      $server swapMaster $::unit_master
     }
     if {$kind eq "leaf" || [llength $groups] > 1} {
       set points {}
@@ -183,11 +187,11 @@ proc trunk_wire {net from to} {
 
 # TRUNK AND TAPS OF ONE CLOCK
 # The port drives a root buffer, a spine runs east, and one rib at each zone column reaches that
-# column's taps. A rib starts with a buffer of its own where the spine goes on, so that the spine
-# buffers drive no rib wire. Each tap drives the unit gate copies of its zone, which stand beside
-# it, and one register buffer for the rest of the zone's loads (ungated registers and the copies of
-# leaf gates on the port clock). The tap net then needs no tree, and a unit gate is one stage below
-# its tap.
+# column's taps. At each column the spine wire drives the rib buffers and the spine buffer that goes
+# on east side by side, so that a rib starts one stage below the spine and no spine buffer drives
+# rib wire. Each tap drives the unit gate copies of its zone, which stand beside it, and one
+# register buffer for the rest of the zone's loads (ungated registers and the copies of leaf gates
+# on the port clock). The tap net then needs no tree, and a unit gate is one stage below its tap.
 proc build_trunk {port} {
   set block [ord::get_db_block]
   set ::trunk_clock [$block findBTerm $port]
@@ -257,15 +261,14 @@ proc build_trunk {port} {
       set x [expr {$x + [lindex [dict get $taps $zone] 0]}]
     }
     set branch [list [expr {round($x / double([llength [dict get $columns $column]]))}] $spine_y]
-    set net [trunk_wire $net $from $branch]
-    set net [trunk_buffer "${port}_branch_$column" {*}$branch $net]
+    set spine [trunk_wire $net $from $branch]
+    if {$column != $last} {
+      set net [trunk_buffer "${port}_branch_$column" {*}$branch $spine]
+    }
     set from $branch
     foreach zone [dict get $columns $column] {
       set tap [dict get $taps $zone]
-      set rib $net
-      if {$column != $last} {
-        set rib [trunk_buffer "${port}_rib_$zone" {*}$branch $net]
-      }
+      set rib [trunk_buffer "${port}_rib_$zone" {*}$branch $spine]
       set rib [trunk_wire $rib $branch $tap]
       set tap_net [trunk_buffer "${port}_tap_$zone" {*}$tap $rib]
       set register_net ""

@@ -67,25 +67,30 @@ export PRE_DETAIL_PLACE_TCL = $(RECON_FLOW)/column_release.tcl
 export POST_DETAIL_PLACE_TCL = $(RECON_FLOW)/placed.tcl
 
 # CLOCK TREE AND REPAIR
-# cts.tcl builds a trunk of large LVT buffers from each clock port to one tap per zone of a
+# cts.tcl builds a trunk of large buffers from each clock port to one tap per zone of a
 # columns x rows grid, at most RECON_TRUNK_STEP um apart, and copies every unit gate whose loads
 # lie in several zones. A leaf gate gets a RECON_LEAF_DRIVER copy for each cluster of at most
 # RECON_LEAF_REGISTERS registers within RECON_LEAF_SPAN um (half perimeter), which drives them
 # without a tree. post_cts.tcl pads the early branches with RECON_PAD_BUFFER cells, so that every
 # sink lands within RECON_CLOCK_WINDOW ps of the latest.
+# Every cell from the port to the leaf copies is SLVT. The same tree in LVT is 63 ps slower at SS,
+# which puts it over the insertion limit. The pads stay LVT.
+# A repeated M7 line at SS is fastest with BUFx12f about 140 um apart, 0.31 ps/um in SLVT against
+# 0.41 ps/um for BUFx16f in LVT 100 um apart.
 export PRE_CTS_TCL = $(RECON_FLOW)/cts.tcl
 export RECON_CLOCK_ZONES = 4 2
-export RECON_TRUNK_BUFFER = BUFx16f_ASAP7_75t_L
-export RECON_TRUNK_STEP = 100
+export RECON_TRUNK_BUFFER = BUFx12f_ASAP7_75t_SL
+export RECON_TRUNK_STEP = 140
+export RECON_UNIT_DRIVER = ICGx2_ASAP7_75t_SL
 export RECON_LEAF_REGISTERS = 24
 export RECON_LEAF_SPAN = 40
-export RECON_LEAF_DRIVER = ICGx8DC_ASAP7_75t_L
+export RECON_LEAF_DRIVER = ICGx8DC_ASAP7_75t_SL
 export RECON_PAD_BUFFER = BUFx4f_ASAP7_75t_L
 export RECON_PAD_DELAY = 18
 export RECON_CLOCK_WINDOW = 40
 export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 60 \
   -repair_clock_nets -apply_ndr none \
-  -root_buf BUFx16f_ASAP7_75t_L -buf_list {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+  -root_buf BUFx16f_ASAP7_75t_SL -buf_list {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 export HOLD_SLACK_MARGIN = 10
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(RECON_FLOW)/post_cts.tcl

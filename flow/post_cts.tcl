@@ -151,7 +151,8 @@ proc set_pad_count {iterm count} {
 # Pads lift early branches into a window of RECON_CLOCK_WINDOW ps below the latest sink, judged end to
 # end: a branch is judged by all sinks below it with every pad taken out, so the latest path carries
 # none. Points are decided from the taps down, and a point is lifted only as far as its own latest
-# sink may go, so a wide branch leaves the rest to the points below it.
+# sink may go, so a wide branch leaves the rest to the points below it. A count is rounded up to
+# reach the window, but never so far that the branch passes the latest sink.
 proc chain_delay {point} {
   set key [$point getName]
   if {![dict exists $::pads $key] || [llength [dict get $::pads $key]] == 0} {
@@ -218,10 +219,11 @@ proc balance_window {} {
       lappend lifts $above
       continue
     }
-    set lift [expr {max(0.0, min($floor - $low - $above, $latest - $high - $above))}]
+    set room [expr {max(0.0, $latest - $high - $above)}]
+    set lift [expr {min($room, max(0.0, $floor - $low - $above))}]
     set count [expr {[dict exists $::pads [$point getName]] ? [llength [dict get $::pads [$point getName]]] : 0}]
     set step [expr {$count > 0 ? $chain / $count : $::pad_delay}]
-    set wanted [expr {int(floor($lift / $step + 0.3))}]
+    set wanted [expr {min(int(floor($lift / $step + 0.3)), int(floor($room / $step)))}]
     lappend lifts [expr {$above + $wanted * $step}]
     if {$wanted != $count} {
       set_pad_count $point $wanted
