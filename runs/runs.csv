@@ -19,3 +19,4 @@ full-5 tree,clock tree and repair,-242.5,-22461,10.0,,,,113766
 place-6,detailed placement (column fence trial),-84.1,-1287,,,,,
 full-5,global route (stopped for the placement),-61.1,-228.1,-4.8,0,,,
 full-6,detailed route pass 4 (stopped: signal wires on M8/M9/pad layer),-21.9,-101.2,-10.1,0,494,,113244
+cts-6,clock tree and repair (SLVT tree on the full-6 placement),-0.1,,9.6,,,,112986
