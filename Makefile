@@ -22,7 +22,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(VARIANT) \
 	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)' TECH_LEF=$(TECH_LEF)
 
-.PHONY: synth floorplan place cts route finish stage-cts stage-grt stage-drt stage-extract stage-eco stage-finish stage-gds ci ci-flow early check-floorplan image clean-flow cases model-check
+.PHONY: synth floorplan place cts route finish stage-cts stage-grt stage-grt-hold stage-drt stage-extract stage-eco stage-finish stage-gds ci ci-flow early check-floorplan image clean-flow cases model-check
 .PHONY: placed-cells gating-share clock-tree four-state power-ratio scan-sim stage-timing views views-readback hold-cells signoff
 .PHONY: regress formal
 
@@ -56,6 +56,12 @@ stage-cts: $(TECH_LEF)
 	$(ORFS) do-cts
 stage-grt: $(TECH_LEF)
 	$(ORFS) do-5_1_grt
+# Hold repair on the global routes of VARIANT, kept in 5_1_grt_unrepaired.odb, ahead of detailed route.
+GRT_HOLD_MARGIN ?= 10
+stage-grt-hold: $(TECH_LEF)
+	cp $(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt_unrepaired.odb
+	cp $(RESULTS)/5_1_grt.sdc $(RESULTS)/5_1_grt_unrepaired.sdc
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/grt_hold.tcl RUN_LOG_NAME_STEM=5_1_grt_hold GRT_HOLD_MARGIN=$(GRT_HOLD_MARGIN)
 stage-drt: $(TECH_LEF)
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 stage-finish: $(TECH_LEF)
