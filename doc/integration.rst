@@ -8,8 +8,8 @@ is specified in the Interface of recon, and its budgets in the Plan of recon.
 
 Every figure here comes from full-4 (commit 7a88271), the routed database
 from which ``make views`` wrote the hand-off views (GDS, abstract LEF, Liberty
-at SS, TT and FF, netlist, SPEF, and the SDC of both modes), all of which read
-back. Where we measured a figure on that database ourselves, the text says
+at SS, TT and FF, netlist, SPEF, and the SDC of both modes at SS and FF), all
+of which read back. Where we measured a figure on that database ourselves, the text says
 so. full-4 is not signed off. Its setup misses by 13.7 ps at SS on 6 internal
 endpoints, its hold by 2.0 ps at FF on 4 scan paths, and its insertion delay
 is 452 ps against the 350 ps of the specification. The outline, the pin sides
@@ -148,6 +148,39 @@ The hold figures are large because our tree is inside them. They are met when
 the SoC registers that drive our inputs are balanced to the mean arrival
 above.
 
+Constraints
+-----------
+
+The hand-off SDCs are the project SDCs as the timer reads them on the routed
+database, one file for each mode and corner:
+
+================== ====== ======
+File               Mode   Corner
+================== ====== ======
+recon_func_ss.sdc  func   SS
+recon_func_ff.sdc  func   FF
+recon_shift_ss.sdc shift  SS
+recon_shift_ff.sdc shift  FF
+================== ====== ======
+
+Every port delay counts from the clock arrival at one register clock pin of
+its clock, the one nearest the mean arrival of that clock, and names that pin
+with ``-reference_pin``. The header comment of each file lists its reference
+pins. Because the pin is a register of the block, the delays follow our
+clock tree instead of a fixed arrival, and the SDCs hold at every corner, SS
+and FF each with its own file. The nearest register is picked at each corner
+on its own, and on this database it is a different one at SS and at FF. With
+the SS file the port slacks at FF are up to 3.3 ps off, so each corner must
+be timed with its own file. The files need nothing outside the views.
+
+``make views-readback`` times each file on the routed database at its corner
+(with ``/opt/signoff`` hidden) and the project SDC in a separate run. The
+worst setup and hold slack of each mode, and the setup and hold slack of
+every port, agree within 0.1 ps.
+
+The Liberty models have no internal registers, so the reference pins apply
+only to the netlist with its SPEF.
+
 Resets
 ------
 
@@ -263,10 +296,8 @@ What was not checked or rests on an estimate
 * The platform's extraction rules hold one corner, so ``recon_ss.spef`` and
   ``recon_ff.spef`` are the same extraction. Every corner's figures here rest
   on it.
-* The SDCs source ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``, which
-  takes the register nearest the mean clock arrival as the reference of the
-  port delays, so they read back only on the build machine. Elsewhere, use
-  ``-clock`` alone with the mean latency above.
+* There is no SDC for TT, because the reference registers were picked at SS
+  and FF only.
 * The power ratios are judged at TT on short windows of the bench (the
   1080p60 window is three CTU periods, not a frame).
 * Timing is not signed off (setup -13.7 ps at SS, hold -2.0 ps at FF), and

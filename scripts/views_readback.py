@@ -1,4 +1,5 @@
 import argparse
+import math
 import re
 import sys
 
@@ -288,6 +289,69 @@ def check_gds(arguments):
     return 1 if findings else 0
 
 
+# HAND-OFF CONSTRAINTS AGAINST THE PROJECT SDC
+def read_slacks(path):
+    worst = {}
+    ports = {}
+    for number, raw in enumerate(open(path), 1):
+        words = raw.split()
+        if len(words) == 3 and words[0] == "worst" and words[1] in ("setup", "hold"):
+            worst[words[1]] = float(words[2])
+        elif len(words) == 4 and words[0] == "port":
+            ports[words[1]] = (words[2], words[3])
+        else:
+            sys.exit("%s line %d not understood: %s" % (path, number, raw.rstrip()))
+    if set(worst) != {"setup", "hold"} or not ports:
+        sys.exit("%s holds no worst setup and hold slack or no port" % path)
+    return worst, ports
+
+
+def compare_slacks(arguments):
+    project_worst, project_ports = read_slacks(arguments.project)
+    handoff_worst, handoff_ports = read_slacks(arguments.handoff)
+    findings = []
+
+    def verdict(ok, text):
+        print("%s %s" % ("ok  " if ok else "MISS", text))
+        if not ok:
+            findings.append(text)
+
+    for check in ("setup", "hold"):
+        difference = abs(project_worst[check] - handoff_worst[check])
+        verdict(difference <= arguments.tolerance, "%s worst %s slack %.4f ps with the project SDC, %.4f ps hand-off" %
+                (arguments.label, check, project_worst[check], handoff_worst[check]))
+    verdict(set(project_ports) == set(handoff_ports), "%s same %d ports in both runs" %
+            (arguments.label, len(project_ports)))
+    differences = []
+    largest = 0.0
+    timed = 0
+    for name in sorted(set(project_ports) & set(handoff_ports)):
+        for index, check in enumerate(("setup", "hold")):
+            project = project_ports[name][index]
+            handoff = handoff_ports[name][index]
+            # An unconstrained check reads INF on both sides.
+            try:
+                values = (float(project), float(handoff))
+            except ValueError:
+                values = (float("nan"), float("nan"))
+            if all(math.isfinite(value) for value in values):
+                difference = abs(values[0] - values[1])
+                largest = max(largest, difference)
+                timed += 1
+            else:
+                difference = 0.0 if project == handoff else float("inf")
+            if difference > arguments.tolerance:
+                differences.append("%s %s %s against %s" % (name, check, handoff, project))
+    verdict(timed > 0 and not differences,
+            "%s every port slack within %g ps (%d timed, largest difference %.4f ps, %d differ%s)" %
+            (arguments.label, arguments.tolerance, timed, largest, len(differences),
+             ", first %s" % differences[0] if differences else ""))
+    for text in differences[1:10]:
+        print("     %s" % text)
+    print("slack %s against %s: %d of its checks missed" % (arguments.handoff, arguments.project, len(findings)))
+    return 1 if findings else 0
+
+
 parser = argparse.ArgumentParser()
 commands = parser.add_subparsers(dest="command", required=True)
 wrapper = commands.add_parser("wrapper")
@@ -305,5 +369,11 @@ gds = commands.add_parser("gds")
 gds.add_argument("gds")
 gds.add_argument("lef")
 gds.set_defaults(run=check_gds)
+slacks = commands.add_parser("slacks")
+slacks.add_argument("project")
+slacks.add_argument("handoff")
+slacks.add_argument("--label", default="")
+slacks.add_argument("--tolerance", type=float, default=0.1, help="ps")
+slacks.set_defaults(run=compare_slacks)
 arguments = parser.parse_args()
 sys.exit(arguments.run(arguments))

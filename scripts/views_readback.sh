@@ -17,10 +17,12 @@ fail() {
 
 command -v openroad >/dev/null || fail "openroad not found"
 "$python_klayout" -c "import klayout.db" 2>/dev/null || fail "$python_klayout has no klayout module"
-for view in recon.gds recon.lef recon.v recon_ss.lib recon_tt.lib recon_ff.lib recon_func.sdc recon_shift.sdc; do
+for view in recon.gds recon.lef recon.v recon_ss.spef recon_ff.spef recon_ss.lib recon_tt.lib recon_ff.lib \
+  recon_func_ss.sdc recon_func_ff.sdc recon_shift_ss.sdc recon_shift_ff.sdc; do
   [ -s "$views/$view" ] || fail "no $views/$view"
 done
 [ -s "$views/work/die.txt" ] || fail "no die box in $views/work/die.txt"
+[ -s "$views/work/database.txt" ] || fail "no database path in $views/work/database.txt"
 rm -rf "$work"
 mkdir -p "$work"
 results=()
@@ -55,13 +57,17 @@ check "layout" "$work/gds.log" $?
 grep -E '^MISS' "$work/gds.log"
 
 # MODELS IN THE WRAPPER
-# Every Liberty corner and both modes, each in its own OpenROAD run.
+# Every Liberty corner and both modes, each in its own OpenROAD run. There is no typical SDC, and the
+# corners' SDCs differ in their reference pins only, which the model cannot take, so TT reads the SS one.
 sessions=()
 for corner in SS TT FF; do
   name=$(echo "$corner" | tr 'A-Z' 'a-z')
+  sdc_corner=ss
+  [ "$corner" != FF ] || sdc_corner=ff
   for mode in func shift; do
     env -u RECON_SCAN_FREE READBACK_LEF=$views/recon.lef READBACK_LIB=$views/recon_$name.lib READBACK_CORNER=$corner \
-      READBACK_WRAPPER=$work/recon_wrapper.v READBACK_PORTS=$work/ports.txt READBACK_SDC=$views/recon_$mode.sdc \
+      READBACK_WRAPPER=$work/recon_wrapper.v READBACK_PORTS=$work/ports.txt \
+      READBACK_SDC=$views/recon_${mode}_$sdc_corner.sdc \
       READBACK_REPORT=$work/paths_${name}_$mode.rpt \
       timeout 600 openroad -no_init -exit -threads 1 scripts/views_readback.tcl > "$work/model_${name}_$mode.log" 2>&1 &
     sessions+=("${name}_$mode:$!")
@@ -73,6 +79,56 @@ done
 for session in "${sessions[@]}"; do
   wait "${session#*:}"
   check "model ${session%:*}" "$work/model_${session%:*}.log" $?
+done
+
+# CONSTRAINTS AGAINST THE PROJECT SDC
+# Each mode is timed on the routed database at SS and at FF, each corner in its own run, once with the
+# project SDC and once with the hand-off SDC of that corner. The hand-off side runs with /opt/signoff
+# hidden under an empty mount. Worst and port slacks must agree.
+database=$(cat "$views/work/database.txt" 2>/dev/null)
+hide='mount -t tmpfs none /opt/signoff && exec "$@"'
+sessions=()
+for mode in func shift; do
+  for name in ss ff; do
+    for side in project handoff; do
+      sdc=constraints/recon_$mode.sdc
+      prefix=()
+      if [ "$side" = handoff ]; then
+        sdc=$views/recon_${mode}_$name.sdc
+        prefix=(unshare -rm sh -c "$hide" sh)
+      fi
+      run=${mode}_${name}_$side
+      env -u RECON_SCAN_FREE READBACK_DB="$database" READBACK_SPEF=$views/recon_$name.spef READBACK_SDC="$sdc" \
+        READBACK_CORNER=$(echo "$name" | tr a-z A-Z) READBACK_SIDE=$side READBACK_SLACKS=$work/slacks_$run.txt \
+        "${prefix[@]}" timeout 1800 openroad -no_init -exit -threads 1 scripts/views_readback_sdc.tcl \
+        > "$work/sdc_$run.log" 2>&1 &
+      sessions+=("$run:$!")
+      while [ "$(jobs -r | wc -l)" -ge "$threads" ]; do
+        sleep 1
+      done
+    done
+  done
+done
+declare -A exits
+for session in "${sessions[@]}"; do
+  wait "${session#*:}"
+  exits[${session%:*}]=$?
+done
+for mode in func shift; do
+  for name in ss ff; do
+    run=${mode}_$name
+    log=$work/sdc_$run.log
+    if [ "${exits[${run}_project]}" -eq 0 ] && [ "${exits[${run}_handoff]}" -eq 0 ]; then
+      python3 scripts/views_readback.py slacks "$work/slacks_${run}_project.txt" "$work/slacks_${run}_handoff.txt" \
+        --label "$mode $name" > "$log" 2>&1
+      check "constraints $mode $name" "$log" $?
+    else
+      echo "timing runs exited ${exits[${run}_project]} (project SDC) and ${exits[${run}_handoff]} (hand-off SDC)," \
+        "see $work/sdc_${run}_project.log and $work/sdc_${run}_handoff.log" > "$log"
+      check "constraints $mode $name" "$log" 1
+    fi
+    grep -E 'worst|^MISS|^timing runs' "$log"
+  done
 done
 
 # CORNER ORDER

@@ -58,8 +58,23 @@ if {[catch {
   }
 
   # CONSTRAINTS AND PATHS
-  read_sdc $::env(READBACK_SDC)
+  # The port delays count from register clock pins inside the block, which the model does not have. They
+  # are read without their reference pins, so they count from the clock edge at the port, and the model's
+  # arcs carry the insertion delay.
   set report $::env(READBACK_REPORT)
+  set handle [open $::env(READBACK_SDC)]
+  set text [read $handle]
+  close $handle
+  set referenced [regsub -all { -reference_pin \[get_pins \{[^\}]+\}\]} $text {} text]
+  if {$referenced == 0} {
+    error "no port delay in $::env(READBACK_SDC) has a reference pin"
+  }
+  set model_sdc [file rootname $report].sdc
+  set handle [open $model_sdc w]
+  puts -nonewline $handle $text
+  close $handle
+  puts "$referenced reference pins taken out into $model_sdc"
+  read_sdc $model_sdc
   report_checks -path_delay max -from [get_ports coef_valid] -format full > $report
   report_checks -path_delay min -from [get_ports coef_valid] -format full >> $report
   report_checks -path_delay max -to [get_ports out_valid] -format full >> $report

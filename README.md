@@ -108,8 +108,8 @@ needs and calls it.
 | `make stage-eco VARIANT=... ECO_FROM=...` | timing ECO on the routed database of `ECO_FROM` with those parasitics, written as the routed database of `VARIANT`; then `stage-finish` and `stage-gds` on that variant |
 | `make stage-timing STAGE_DB=... TIMING_CORNER=SS` | setup and hold of a stage's database with the sign-off SDC, from global-route parasitics or `STAGE_SPEF` |
 | `make signoff` | rebuilds to the routed database, runs the timing ECO on it (`ECO=0` leaves it out), finishes and streams GDS, runs `signoff run`, the own scripts and `make views`, and fails if any step fails |
-| `make views` | GDS, abstract LEF, Liberty (SS, TT, FF, each corner in its own OpenROAD run), netlist, SPEF and SDC in `build/views/` |
-| `make views-readback` | reads the views back: LEF and each Liberty in a one-instance wrapper, GDS against the LEF |
+| `make views` | GDS, abstract LEF, Liberty (SS, TT, FF, each corner in its own OpenROAD run), netlist, SPEF and SDC (each mode at SS and FF) in `build/views/` |
+| `make views-readback` | reads the views back: LEF and each Liberty in a one-instance wrapper, GDS against the LEF, and each SDC with `/opt/signoff` hidden, timed on the routed database at its corner against the project SDC |
 | `make placed-cells`, `gating-share`, `clock-tree`, `power-ratio`, `four-state`, `scan-sim`, `check-floorplan` | the own checks; `DB=` names the database |
 | `make hold-cells DB=...` | hold cells by class: SRAM inputs, scan hops, functional paths |
 | `make regress` | the long regressions outside CI: a 3840x192 picture and a full 1920x1080 picture against the model |
