@@ -6,22 +6,23 @@ recon,bench_idle_start_ns,522.667
 recon,bench_multipliers,12
 recon,bench_partial_end_ns,98386.7
 recon,bench_partial_start_ns,346.667
+recon,bench_return_stall_max,50
 recon,bench_tu_latency_16,171
 recon,bench_tu_latency_32,1112
 recon,bench_tu_latency_4,32
 recon,bench_tu_latency_4_dst,39
 recon,bench_tu_latency_8,56
-recon,cell_area_um2,18410.1
+recon,cell_area_um2,17566.9
 recon,core_area_um2,50925.2
 recon,ctu_cycles_at_16_multipliers,5739
 recon,die_area_um2,51963.8
 recon,excepted_endpoints,8
 recon,exceptions,10
-recon,hold_slack_ns,-0.001986
+recon,hold_slack_ns,-0.005327
 recon,max_delays_ns,12.6667
 recon,period_ns,0.888889
-recon,power_mw,73.7595
-recon,setup_slack_ns,-0.013714
-recon,synth_cells,110969
-recon,timed_endpoints,80904
-recon,wire_length_um,942367
+recon,power_mw,73.2764
+recon,setup_slack_ns,-0.037193
+recon,synth_cells,111079
+recon,timed_endpoints,80870
+recon,wire_length_um,985989

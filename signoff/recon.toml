@@ -58,8 +58,8 @@ reason = "lockup latches where a scan chain passes from axi_clk to core_clk flop
 
 [[allow]]
 what = "constant_output"
-names = ["s_axi_bresp[0]", "s_axi_rresp[0]", "s_axi_rdata[7]", "s_axi_rdata[11]", "s_axi_rdata[12]", "s_axi_rdata[13]", "s_axi_rdata[14]", "s_axi_rdata[15]"]
-reason = "OKAY and SLVERR differ only in bit 1 of a response, and no register has a field at read-data bits 7 or 11 to 15"
+names = ["s_axi_rdata[11]", "s_axi_rdata[12]", "s_axi_rdata[13]", "s_axi_rdata[14]", "s_axi_rdata[15]"]
+reason = "no register has a field at read-data bits 11 to 15; the response's bit 0 and read-data bit 7 come from output registers that the synthesis keeps since 3802c29"
 
 [[allow]]
 what = "unread_input"
