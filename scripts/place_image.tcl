@@ -35,14 +35,40 @@ puts $svg [format {<rect width="%d" height="%d" fill="white"/>} $width [expr {$h
 puts $svg [box_svg [$block getCoreArea] #f4f4f4]
 
 # CELLS, MACROS AND BLOCKAGES
+# IMAGE_TILE (um) draws each tile in the colour of the unit with the most cell area there, which keeps
+# the picture of a routed database small.
+set tiles [dict create]
+set tile [expr {[info exists ::env(IMAGE_TILE)] ? $::env(IMAGE_TILE) * $dbu : 0}]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} continue
   if {[$inst getPlacementStatus] in {NONE UNPLACED}} continue
+  if {[$master getType] in {CORE_SPACER CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} continue
   foreach {pattern colour label} $units {
     if {[string match $pattern [$inst getName]]} break
   }
-  puts $svg [box_svg [$inst getBBox] $colour 0.8]
+  if {$tile == 0} {
+    puts $svg [box_svg [$inst getBBox] $colour 0.8]
+    continue
+  }
+  set box [$inst getBBox]
+  set key [list [expr {int([$box xMin] / $tile)}] [expr {int([$box yMin] / $tile)}]]
+  dict incr tiles [list {*}$key $colour] [expr {[$box getDX] * [$box getDY] / 1000}]
+}
+set best [dict create]
+dict for {key area} $tiles {
+  set place [lrange $key 0 1]
+  if {![dict exists $best $place] || [lindex [dict get $best $place] 1] < $area} {
+    dict set best $place [list [lindex $key 2] $area]
+  }
+}
+dict for {place entry} $best {
+  lassign $place column row
+  set x0 [expr {round($column * $tile)}]
+  set y0 [expr {round($row * $tile)}]
+  set area [odb::Rect]
+  $area init $x0 $y0 [expr {round($x0 + $tile)}] [expr {round($y0 + $tile)}]
+  puts $svg [box_svg $area [lindex $entry 0] 0.8]
 }
 foreach blockage [$block getBlockages] {
   puts $svg [box_svg [$blockage getBBox] #ffd700 0.35]
