@@ -6,11 +6,18 @@ between the entropy and prediction partition on its west side and the frame
 writeback engine on its east side, and runs at 1.125 GHz. Its port behaviour
 is specified in the Interface of recon, and its budgets in the Plan of recon.
 
-Every figure here comes from full-4 (commit 7a88271), the routed database
-from which ``make views`` wrote the hand-off views (GDS, abstract LEF, Liberty
-at SS, TT and FF, netlist, SPEF, and the SDC of both modes at SS and FF), all
-of which read back. Where we measured a figure on that database ourselves, the text says
-so. full-4 is not signed off. Its setup misses by 13.7 ps at SS on 6 internal
+The power figures come from full-7 (commit 6635903 for the tree, 002f5c2
+for the route), the latest routed database. Every other figure here comes
+from full-4 (commit 7a88271), the routed database from which ``make views``
+wrote the hand-off views (GDS, abstract LEF, Liberty at SS, TT and FF,
+netlist, SPEF, and the SDC of both modes at SS and FF), all of which read
+back. The timing models and the SDC read-back take their wires from a SPEF
+read onto the flat database, and on full-7 most drivers stayed unannotated
+that way, so the Liberty arcs rest on too little wire until that reading is
+fixed. Where we measured a figure on a database ourselves, the text says so.
+Neither full-4 nor full-7 is signed off. full-7 misses setup by 37.2 ps at
+SS, hold by 5.3 ps at FF, the clock slew limit on 11 pins and the data slew
+limit on 74. full-4 is not signed off either. Its setup misses by 13.7 ps at SS on 6 internal
 endpoints, its hold by 2.0 ps at FF on 4 scan paths, and its insertion delay
 is 452 ps against the 350 ps of the specification. The outline, the pin sides
 and the supply straps are fixed by the flow, while pin and macro positions
@@ -219,20 +226,21 @@ Power and supply
 
 The table gives the power of each case on the routed netlist with its
 parasitics, from the bench's ``workload``, ``idle`` and ``partial`` (1080p60)
-runs (full-4, ``make power-ratio``). The SRAMs are left out of the measured
-figures, and their column is an estimate of 2 mW a macro at full load scaled
-by chip-enable time, from a typical-only model. Share is the cells' power
-against full load at the same corner. All other figures are in mW.
+runs (full-7, ``make power-ratio``, the SLVT clock tree). The SRAMs are left
+out of the measured figures, and their column is an estimate of 2 mW a macro
+at full load scaled by chip-enable time, from a typical-only model. Share is
+the cells' power against full load at the same corner. All other figures are
+in mW.
 
 ========= ====== ===== ========= ===== ======= ===== ========= =====
 Case      Corner Clock Registers Logic Leakage Cells Share     SRAM
 ========= ====== ===== ========= ===== ======= ===== ========= =====
-Full load TT     17.09 5.05      5.10  0.36    27.58 100%      18.00
-Full load SS     13.84 4.12      4.29  2.49    24.74 100%      18.00
-Idle      TT     1.37  0.12      0.00  0.48    1.98  7.17%     0
-Idle      SS     1.12  0.10      0.00  3.35    4.57  18.46%    0
-1080p60   TT     4.32  1.00      0.93  0.39    6.63  24.05%    2.57
-1080p60   SS     3.50  0.82      0.78  2.74    7.84  31.68%    2.57
+Full load TT     16.42 5.06      5.16  0.49    27.12 100%      18.00
+Full load SS     14.59 4.14      4.33  3.26    26.31 100%      18.00
+Idle      TT     1.40  0.12      0.00  0.62    2.15  7.91%     0
+Idle      SS     1.25  0.10      0.00  4.20    5.54  21.07%    0
+1080p60   TT     4.21  1.00      0.94  0.53    6.67  24.61%    2.57
+1080p60   SS     3.75  0.82      0.78  3.57    8.92  33.91%    2.57
 ========= ====== ===== ========= ===== ======= ===== ========= =====
 
 The idle and 1080p60 limits (15% and 40%) are judged at TT. At SS leakage

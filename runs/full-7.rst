@@ -153,8 +153,8 @@ partial   SS     3.751    0.820    0.783    3.566   8.920
 ========= ====== ======== ======== ======== ======= ======
 
 (mW. The SRAMs add 18 mW at full load and 2.57 mW at 1080p60, estimates from
-a typical-only model.) The SLVT tree raised idle leakage at TT from about
-0.42 to 0.62 mW.
+a typical-only model.) The SLVT tree raised idle leakage at TT from 0.48 mW
+(full-4) to 0.62 mW.
 
 The own checks passed except the clock tree script: placed cells 113,604
 (budget 116,656), clock-gated flops 99.47%, SLVT 22.29%, four-state reset,
