@@ -168,7 +168,11 @@ What failed or went unchecked
   database, and on this database 109,841 of about 115,000 drivers stay
   unannotated (names with hierarchy separators are not found), so its routed
   figures (358.3 ps insertion, 108.1 ps skew) are void, and the script did
-  not fail on it. The same reading serves the views' timing models and their
+  not fail on it. Both that script and the views' timing models now stop when
+  more than 1% of the nets lack parasitics (``scripts/annotation.tcl``), and
+  both stop on full-7 (95.43%). The same SPEF read by OpenSTA onto the Verilog
+  netlist leaves 104 drivers bare, so the scripts must time the netlist, not
+  the database. The same reading serves the views' timing models and their
   SDC read-back (``scripts/views_timing.tcl``, ``views_readback_sdc.tcl``), so
   the Liberty models of full-7 are built on mostly unannotated wires and the
   read-back's absolute slacks (hold -42.1 ps at SS) mean nothing; it compares

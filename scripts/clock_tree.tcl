@@ -15,6 +15,7 @@ if {[catch {
     error "SPEF: cannot read $::env(SPEF)"
   }
   source [file join [file dirname [info script]] corner_libs.tcl]
+  source [file join [file dirname [info script]] annotation.tcl]
   source [file join [file dirname [info script]] clock_network.tcl]
   # The trunk's taps are named PORT_tap_COLUMN_ROW; the first one met on the way up is the sink's tap.
   proc clock_tap {net} {
@@ -147,6 +148,7 @@ if {[catch {
   set_propagated_clock [all_clocks]
   if {[info exists ::env(SPEF)]} {
     read_spef $::env(SPEF)
+    require_annotation
     puts "parasitics from $::env(SPEF)"
   } else {
     source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl

@@ -22,6 +22,8 @@ if {[catch {
   # DESIGN
   read_db $::env(VIEWS_DB)
   read_spef $::env(VIEWS_SPEF)
+  source [file join [file dirname [info script]] annotation.tcl]
+  require_annotation
   set ::clock_tree_built 1
   read_sdc $::env(VIEWS_SDC)
   set_propagated_clock [all_clocks]

@@ -132,8 +132,10 @@ See `signoff/pending` and the run record of full-7. In short:
 - core_clk skew 83.3 ps against 80 ps at the register pins;
 - the project's clock tree script and the views' timing models read the SPEF
   onto the flat database, where most drivers stay unannotated on full-7, so
-  their routed figures and the Liberty arcs rest on too little wire, and the
-  script does not yet fail on it;
+  their routed figures and the Liberty arcs rest on too little wire; both now
+  stop on it, so `make clock-tree` with a SPEF and `make views` fail on
+  full-7 until they time the Verilog netlist (which annotates all but 104
+  drivers);
 - setup after placement (-84 ps with ideal clocks, place-6) is worse than the
   plan's -44 ps; a straggler in the row transform remains;
 - a prepared RTL change that registers the deblocking engine's write
