@@ -211,10 +211,12 @@ planned has no run or script defined yet.
        frozen outline the north-east tap lies about 400 um away, so the
        trunk alone needs about 200 ps and the stack comes to about 375 ps.
      - high
-     - Open. The latest pad-free sink of the tree trials sits at 404 to 428
-       ps at the tree stage. Moving the clock entry or cutting a gate level
-       changes the plan and is not done in full-5.
-     - ``make clock-tree`` on full-5, latency by tap (run cts-5)
+     - Answered by the SLVT clock path and a BUFx12f trunk every 140 um
+       (cts-6): the latest sink sits at 337.7 ps at the tree stage, and the
+       routed register pins of full-7 end at 344.8 ps at SS. The clock entry
+       stays at the south-west corner.
+     - ``make clock-tree`` on the tree snapshot (run cts-6); the sign-off
+       timing run of full-7
    * - T2
      - Clock wires are estimated with M7's figures, but leaf nets run on M2
        and M3 behind via stacks, so the tree is built on delays that are too
