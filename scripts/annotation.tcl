@@ -1,6 +1,31 @@
-# Fails when a SPEF left more than a small share of the net drivers without parasitics. A SPEF read onto
-# the flat database misses every name that holds a hierarchy separator, and the timing then runs on bare
-# pins without a word.
+# Reading a SPEF onto the flat database, and the check that it annotated the nets.
+#
+# The flat database keeps each net's full name, with the hierarchy separator '/' inside it, and the
+# SPEF that OpenROAD writes names the same nets under the divider '|'. Read with the default divider
+# '/', every name that holds a '/' is taken for a hierarchical path, found nowhere, and left without
+# parasitics: the timing then runs on bare pins without a word. read_spef_flat reads a SPEF under
+# its own divider, as the sign-off command reads it.
+proc read_spef_flat {file args} {
+  set channel [open $file r]
+  set divider ""
+  for {set line 0} {$line < 50 && [gets $channel text] >= 0} {incr line} {
+    if {[regexp {^\*DIVIDER\s+(\S)} $text -> divider]} {
+      break
+    }
+  }
+  close $channel
+  if {$divider eq ""} {
+    error "read_spef_flat: no *DIVIDER line in the header of $file"
+  }
+  sta::set_path_divider $divider
+  set failed [catch {read_spef {*}$args $file} message]
+  sta::set_path_divider /
+  if {$failed} {
+    error $message
+  }
+}
+
+# Fails when a SPEF left more than a small share of the net drivers without parasitics.
 proc require_annotation {{limit_pct 1.0}} {
   with_output_to_variable report { report_parasitic_annotation }
   if {![regexp {Found (\d+) unannotated drivers} $report -> bare]} {
@@ -14,5 +39,32 @@ proc require_annotation {{limit_pct 1.0}} {
   puts [format "parasitic annotation: %d of %d nets without parasitics (%.2f%%)" $bare $drivers $share]
   if {$share > $limit_pct} {
     error [format "parasitic annotation: %.2f%% of the nets have no parasitics, at most %.2f%% allowed" $share $limit_pct]
+  }
+}
+
+# Names that the tree builder wrote with an escaped slash ('\/') are given the plain slash, as the
+# sign-off command renames them before it extracts, so that a SPEF of either source names the same
+# nets. Returns the count of renamed objects.
+proc plain_names {} {
+  set block [ord::get_db_block]
+  set renamed 0
+  foreach one [concat [$block getInsts] [$block getNets]] {
+    if {[regsub -all {\\/} [$one getName] / plain]} {
+      $one rename $plain
+      incr renamed
+    }
+  }
+  return $renamed
+}
+
+# Writes a SPEF of the flat database under the divider '|', so that a slash reads as part of a name.
+proc write_spef_flat {file} {
+  write_spef $file
+  exec sed -i {1,40s#^\*DIVIDER /$#*DIVIDER |#} $file
+  set channel [open $file r]
+  set header [read $channel 4000]
+  close $channel
+  if {![regexp -line {^\*DIVIDER \|$} $header]} {
+    error "write_spef_flat: no *DIVIDER | line in the header of $file"
   }
 }

@@ -11,12 +11,15 @@ if {[catch {
   set corner $::env(LATENCY_CORNER)
   read_corner_libs $corner
   read_db $::env(LATENCY_DB)
+  source [file join [file dirname [info script]] annotation.tcl]
+  plain_names
   set block [ord::get_db_block]
   read_sdc $::env(LATENCY_SDC)
 
   # Clocks are propagated before the parasitics are read, so the clock nets keep their wires.
   set_propagated_clock [all_clocks]
-  read_spef $::env(LATENCY_SPEF)
+  read_spef_flat $::env(LATENCY_SPEF)
+  require_annotation
 
   # The SDC is read again on the propagated tree, so that the port budgets count from the mean arrival.
   set ::clock_tree_built 1

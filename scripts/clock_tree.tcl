@@ -49,6 +49,7 @@ if {[catch {
 
   read_corner_libs SS
   read_db $::env(CTS_DB)
+  plain_names
   set block [ord::get_db_block]
   read_sdc $::env(SDC)
 
@@ -147,7 +148,7 @@ if {[catch {
   # wires of ideal clock nets out.
   set_propagated_clock [all_clocks]
   if {[info exists ::env(SPEF)]} {
-    read_spef $::env(SPEF)
+    read_spef_flat $::env(SPEF)
     require_annotation
     puts "parasitics from $::env(SPEF)"
   } else {

@@ -13,7 +13,8 @@ if {[catch {
   if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
     # With extracted wires the netlist is the routed one, so its clock tree gives the clock slews.
     read_spef $::env(SPEF)
-    report_parasitic_annotation
+    source [file join [file dirname [info script]] annotation.tcl]
+    require_annotation
     set_propagated_clock [all_clocks]
   }
 

@@ -1,13 +1,16 @@
 source $::env(RECON_ROOT)/scripts/corner_libs.tcl
 read_corner_libs $::env(CORNER)
 read_db $::env(STAGE_DB)
+source $::env(RECON_ROOT)/scripts/annotation.tcl
+plain_names
 read_sdc $::env(RECON_ROOT)/constraints/recon_func.sdc
 set_propagated_clock [all_clocks]
 
 # PARASITICS
 # Extracted wires when a SPEF is given, else the global route's estimate with the clock on M7.
 if {[info exists ::env(STAGE_SPEF)] && $::env(STAGE_SPEF) ne ""} {
-  read_spef $::env(STAGE_SPEF)
+  read_spef_flat $::env(STAGE_SPEF)
+  require_annotation
 } else {
   source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
   set_wire_rc -clock -layer M7

@@ -5,6 +5,9 @@ if {[catch {
     }
   }
   read_db $::env(VIEWS_DB)
+  source [file join [file dirname [info script]] annotation.tcl]
+  # Names as the netlist and the sign-off run give them (scripts/annotation.tcl).
+  plain_names
   set block [ord::get_db_block]
 
   # ROUTING PRESENT
@@ -32,7 +35,7 @@ if {[catch {
   # The platform's rules hold a single extraction corner, so the slow and fast SPEF are one extraction.
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-  write_spef $::env(VIEWS_OUT)/recon_ss.spef
+  write_spef_flat $::env(VIEWS_OUT)/recon_ss.spef
 } message]} {
   puts "error: $message"
   exit 1

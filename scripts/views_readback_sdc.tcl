@@ -43,7 +43,10 @@ if {[catch {
   source [file join [file dirname [info script]] corner_libs.tcl]
   read_corner_libs $::env(READBACK_CORNER)
   read_db $::env(READBACK_DB)
-  read_spef $::env(READBACK_SPEF)
+  source [file join [file dirname [info script]] annotation.tcl]
+  plain_names
+  read_spef_flat $::env(READBACK_SPEF)
+  require_annotation
 
   # CONSTRAINTS
   # The project SDC leaves clock propagation to the tool run. The hand-off SDC must set it itself.

@@ -10,7 +10,10 @@ if {[catch {
   source [file join [file dirname [info script]] corner_libs.tcl]
   read_corner_libs $corner
   read_db $::env(VIEWS_DB)
-  read_spef $::env(VIEWS_SPEF)
+  source [file join [file dirname [info script]] annotation.tcl]
+  plain_names
+  read_spef_flat $::env(VIEWS_SPEF)
+  require_annotation
 
   # PROJECT CONSTRAINTS
   set ::clock_tree_built 1

@@ -21,8 +21,9 @@ if {[catch {
 
   # DESIGN
   read_db $::env(VIEWS_DB)
-  read_spef $::env(VIEWS_SPEF)
   source [file join [file dirname [info script]] annotation.tcl]
+  plain_names
+  read_spef_flat $::env(VIEWS_SPEF)
   require_annotation
   set ::clock_tree_built 1
   read_sdc $::env(VIEWS_SDC)
