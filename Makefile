@@ -77,6 +77,10 @@ ECO_FROM ?= base
 ECO_PARASITICS ?= build/eco-parasitics/$(ECO_FROM)
 ECO_SETUP_MARGIN ?= 8
 ECO_HOLD_MARGIN ?= 4
+# percent below the slew and capacitance limits
+ECO_SLEW_MARGIN ?= 10
+# ps at the slow corner, where full-7's clock pins were 4 to 10% over TT, against 60 ps at TT (flow/clock_split.tcl)
+ECO_CLOCK_SPLIT_SLEW ?= 60
 
 stage-extract:
 	EXTRACT_DB=$(FLOW_WORK)/results/asap7/recon/$(ECO_FROM)/5_route.odb EXTRACT_SPEF=$(abspath $(ECO_PARASITICS))/SS.spef \
@@ -93,7 +97,8 @@ stage-eco: $(TECH_LEF)
 	cp $(FLOW_WORK)/results/asap7/recon/$(ECO_FROM)/clock_period.txt $(RESULTS)/clock_period.txt
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	  ECO_SPEF_SLOW=$(abspath $(ECO_PARASITICS))/SS.spef ECO_SPEF_FAST=$(abspath $(ECO_PARASITICS))/FF.spef \
-	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CLOCK_SPLIT_SLEW=$(ECO_CLOCK_SPLIT_SLEW)
 	test -s $(RESULTS)/5_route.odb
 
 clean-flow:

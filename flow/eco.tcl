@@ -1,7 +1,12 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_eco_start.odb 5_3_eco_start.sdc
+set recon_flow [file dirname [info script]]
+source [file join $recon_flow .. scripts annotation.tcl]
+source [file join $recon_flow clock_split.tcl]
 
 set block [ord::get_db_block]
+# The extraction names nets with plain slashes, as the sign-off run does (scripts/annotation.tcl).
+utl::info FLW 953 "[plain_names] names given a plain slash"
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
@@ -11,8 +16,9 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 # the repair changes are estimated from placement.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-read_spef -corner slow $::env(ECO_SPEF_SLOW)
-read_spef -corner fast $::env(ECO_SPEF_FAST)
+read_spef_flat $::env(ECO_SPEF_SLOW) -corner slow
+read_spef_flat $::env(ECO_SPEF_FAST) -corner fast
+require_annotation
 set ::clock_tree_built 1
 source $::env(RECON_SDC)
 set_propagated_clock [all_clocks]
@@ -33,9 +39,30 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 global_route -start_incremental
+
+# Clock nets with a slow edge at their far sinks get a copy of their driver (flow/clock_split.tcl).
+set split_nets [split_clock_nets $::env(ECO_CLOCK_SPLIT_SLEW)]
+if {[llength $split_nets] > 0} {
+  # The edits leave the estimator with nets to update, and the repairs refuse to start on that
+  # (EST-0104). The parasitics are made again as above: new nets from placement, the rest from the
+  # extraction, where a split net keeps the wire that led to its moved sinks (pessimistic).
+  estimate_parasitics -placement
+  read_spef_flat $::env(ECO_SPEF_SLOW) -corner slow
+  read_spef_flat $::env(ECO_SPEF_FAST) -corner fast
+  require_annotation
+  report_clock_slews 5
+}
+
+# Slew and capacitance first: the routed scan-enable and select nets of full-7 reached 459 ps
+# against the limit of 320 ps, which the repairs before routing, on estimated wires, did not see.
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) -verbose
 unset_dont_use [get_lib_cells */HB*]
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+report_tns -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_check_types -max_slew -max_capacitance -violators
 
 # LEGALIZATION
 # Cells that the repair left alone are locked, so that only new and resized cells move.
@@ -66,6 +93,9 @@ foreach inst $changed {
       dict set touched [$net getName] $net
     }
   }
+}
+foreach net $split_nets {
+  dict set touched [$net getName] $net
 }
 foreach net [dict values $touched] {
   set wire [$net getWire]
@@ -169,7 +199,28 @@ foreach net [dict values $edge_nets] {
 utl::info FLW 952 "[dict size $edge_nets] nets with a pin contact on a gcell line routed again"
 
 global_route -end_incremental
-detailed_route -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+
+# A pin that loses its access point in the first pass stops the router with DRT-1231. Its net loses
+# its wires as well and is routed again, at most three times.
+set attempt 0
+while {[catch {detailed_route -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1} message]} {
+  incr attempt
+  if {$attempt > 3 || ![regexp {DRT-1231.*Pin (\S+) does not have access point} $message -> pin_name]} {
+    error $message
+  }
+  set slash [string last / $pin_name]
+  set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+  if {$inst eq "NULL"} {
+    error $message
+  }
+  set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
+  utl::warn FLW 954 "detailed route stopped on $pin_name; net [$net getName] is routed again (attempt $attempt)"
+  global_route -start_incremental
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  global_route -end_incremental
+}
 check_antennas
 
 # FILL AND SUPPLY
