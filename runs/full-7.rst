@@ -182,3 +182,61 @@ What failed or went unchecked
 - Skew at the SRAM clock pins on the routed database was not judged (the
   sign-off figures above are register pins only).
 - The sign-off DRC ran on 113 of 561 windows.
+
+Clock tree and views on the sign-off extraction (d7077ff)
+---------------------------------------------------------
+
+The cause of the bare nets: the sign-off run gives the tree builder's escaped
+names (``\/``) plain slashes in its copy of the database and writes its SPEF
+with the divider ``|``, which it reads after ``set_path_divider |``. The
+scripts read the same file onto the flow's database, whose names keep the
+escapes, under the default divider. ``scripts/annotation.tcl`` now renames the
+escapes as the sign-off run does (``plain_names``) and reads a SPEF under the
+divider its header names (``read_spef_flat``); the own extractions write the
+divider ``|`` (``write_spef_flat``). On full-7 with the sign-off run's SS
+SPEF, 104 of 115,106 nets stay without parasitics (0.09%)::
+
+   make clock-tree CLOCK_DB=build/flow/results/asap7/recon/full7/6_final.odb \
+     CLOCK_SPEF=build/signoff-full/parasitics/SS.spef
+
+================ ================================ ========= ======
+Clock            Insertion (latest sink)          Skew      Limit
+================ ================================ ========= ======
+core_clk         374.9 ps, tap 3_0 (319.3-374.9)  93.4 ps   350/80
+axi_clk          325.5 ps                         24.4 ps   350/80
+================ ================================ ========= ======
+
+(SS, the SDC's late derate of 1.05, all sinks with the SRAM clock pins; the
+latest SRAM clock pin is at 357.8 ps.) The script printed FAIL. These are the
+routed figures of the cts-6 tree, the third tree to miss the limits
+(``signoff/pending``, row ``clock_tree``); the sign-off command's own 344.8 ps
+has no derate and covers the register pins only.
+
+``make views RESULTS=$PWD/build/flow/results/asap7/recon/full7`` with the same
+reading passed (views and read-back), in about 20 minutes at 3 threads. Its
+notes: the abstract LEF also has obstructions on the LVTN, LVTP, M8, M9 and VT
+layers, and the M9 obstruction overlaps all 30 supply pin shapes.
+
+Timing ECO trial on full-7 (ad91bd9)
+------------------------------------
+
+``make stage-extract ECO_FROM=full7 NUM_CORES=8`` (12 minutes) and
+``make stage-eco VARIANT=full7_eco ECO_FROM=full7 NUM_CORES=8``. The ECO read
+the sign-off parasitics and started from the sign-off figures exactly (setup
+-37.2 ps, TNS -214 ps, hold -5.3 ps). Before detailed route:
+
+- the clock split took the leaf net of ``u_deblock/filter_clk_regs`` tap 3
+  (75.8 ps at SS at its far sinks): 12 of its 30 sinks went to a copy of the
+  leaf driver at (246.35, 36.59) um, and the slowest clock net was then
+  55.0 ps at SS;
+- ``repair_design`` found 55 slew violations and inserted 89 buffers in 55
+  nets and resized 3 cells; its report listed no slew or capacitance
+  violator;
+- setup repair swapped 3 cells to a lower threshold voltage (WNS +10.0 ps,
+  TNS 0), and hold repair inserted 23 buffers (worst +4.1 ps);
+- legalization moved 119 cells, at most 12.4 um; 119 new or resized cells,
+  331 nets routed again.
+
+The trial was cut during the pin access of detailed route, when the machine
+was replaced, and its databases are lost. The ECO now runs inside
+``make signoff`` from a clean checkout.

@@ -17,9 +17,10 @@ endpoints, -5.3 ps hold at FF on 9 SRAM write-data pins), clock slew at TT
 (73 ps against 60 on 11 pins of one leaf) and data slew (74 pins, mostly the
 row transform's scan enable). The timing ECO that is built for these did not
 run. Its `rtl`, `drc` and `structure` failures came only from pending rows and
-allowances that the layout no longer needed, which are now removed. Clock
-insertion is within 350 ps on the register pins (344.8 ps at SS), and skew
-misses by 3.3 ps (83.3 ps). The figures below name the run that made them
+allowances that the layout no longer needed, which are now removed. The clock
+tree misses both of its limits: the clock tree script on the sign-off
+extraction (SS with the SDC's late derate, all sinks with the SRAM clock
+pins) gives core_clk 374.9 ps of insertion and 93.4 ps of skew. The figures below name the run that made them
 and its commit; `runs/` holds the records.
 
 ## Targets and results
@@ -41,8 +42,8 @@ and its commit; `runs/` holds the records.
 | Clock-gated flops | at least 90% | 99.47% | full-7, 002f5c2 |
 | SLVT cells | at most 32% | 22.29% | full-7, 002f5c2 |
 | Scan chains | 8, balanced, shifting | 8 chains of 2,346 or 2,347 flops; shift simulation passes on the routed netlist (4,710 cycles) | full-7, 002f5c2 (`make scan-sim`) |
-| Insertion delay, core_clk, routed, SS | 350 ps | 344.8 ps at the register pins (sign-off timing run); SRAM pins not judged, the own script's routed reading is void | full-7 sign-off run, 002f5c2 |
-| Skew, core_clk and axi_clk, routed, SS | 80 ps | 83.3 ps (miss) and 38.7 ps at the register pins | full-7 sign-off run, 002f5c2 |
+| Insertion delay, core_clk and axi_clk, routed, SS | 350 ps | 374.9 ps (miss) and 325.5 ps over all sinks with the SRAM clock pins (`make clock-tree` on the sign-off extraction, SDC derates); 344.8 ps at the register pins in the sign-off command's own timing run, without derates | full-7, d7077ff (script), 002f5c2 (layout) |
+| Skew, core_clk and axi_clk, routed, SS | 80 ps | 93.4 ps (miss) and 24.4 ps over all sinks (`make clock-tree`, as above) | full-7, d7077ff (script), 002f5c2 (layout) |
 | Clock slew, TT | 60 ps | 73.0 ps on 11 of 18,780 pins (miss) | full-7 sign-off run, 002f5c2 |
 | Data slew, SS | 320 ps | 459 ps on 74 pins, mostly scan enable (miss) | full-7 sign-off run, 002f5c2 |
 | Idle power / full load | at most 15% | 7.91% (TT; 21.07% at SS) | full-7, 002f5c2 (`make power-ratio`) |
@@ -58,11 +59,12 @@ and its commit; `runs/` holds the records.
 
 The power ratios come from the bench's idle, 1080p60 and workload runs on
 the routed netlist with the flow's parasitics, at the typical corner with the
-SRAMs left out. The routed clock figures are the register clock pins of the
-sign-off command's own SS timing run. The project's clock tree script, which
-also judges the SRAM clock pins, reads the SPEF onto the flat database, where
-most drivers stay unannotated on full-7, so its routed figures are void until
-that reading is fixed.
+SRAMs left out. The routed clock figures come from the clock tree script on the sign-off
+command's extraction. The script and the views' timing models name the nets
+as the sign-off run does (plain slashes, the divider `|`), which leaves 104 of
+115,106 nets of full-7 without parasitics; before d7077ff they read 95.43% of
+them bare, and the script's routed figures before it rested on
+that reading and were void.
 
 ## Tools
 
@@ -126,16 +128,12 @@ with the timing ECO has not run yet; no release is cut.
 See `signoff/pending` and the run record of full-7. In short:
 
 - setup -37.2 ps at SS and hold -5.3 ps at FF, clock slew at TT on one leaf
-  and data slew on the row transform's scan enable; the timing ECO
-  (`stage-extract`, `stage-eco`) is meant for these but has not yet finished a
-  full-size route, and it does not yet run `repair_design` for slews;
-- core_clk skew 83.3 ps against 80 ps at the register pins;
-- the project's clock tree script and the views' timing models read the SPEF
-  onto the flat database, where most drivers stay unannotated on full-7, so
-  their routed figures and the Liberty arcs rest on too little wire; both now
-  stop on it, so `make clock-tree` with a SPEF and `make views` fail on
-  full-7 until they time the Verilog netlist (which annotates all but 104
-  drivers);
+  and data slew on the row transform's scan enable on full-7; the timing ECO
+  (`stage-extract`, `stage-eco`, now with `repair_design` for slew and a split
+  of slow clock nets) is built for these and runs inside `make signoff`, but
+  has not yet finished a full-size route;
+- core_clk insertion 374.9 ps against 350 ps and skew 93.4 ps against 80 ps on
+  the routed full-7 (three trees tried, `signoff/pending`);
 - setup after placement (-84 ps with ideal clocks, place-6) is worse than the
   plan's -44 ps; a straggler in the row transform remains;
 - a prepared RTL change that registers the deblocking engine's write
