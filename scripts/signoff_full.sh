@@ -81,7 +81,6 @@ final_db=$results/6_final.odb
 final_spef=$results/6_final.spef
 step placed-cells make_target placed-cells DB="$final_db"
 step gating-share make_target gating-share DB="$final_db"
-step clock-tree make_target clock-tree CLOCK_DB="$final_db" CLOCK_SPEF="$final_spef"
 step four-state make_target four-state
 step power-ratio make_target power-ratio POWER_NETLIST="$results/6_final.v" POWER_SPEF="$final_spef"
 step scan-sim make_target scan-sim DB="$final_db"
@@ -96,6 +95,11 @@ echo "== signoff"
 tail -n 3 "$logs/signoff.log"
 summary+=("$(printf '%-16s %4d %7d s  %s' signoff "$signoff_status" $(($(date +%s) - signoff_started)) "$logs/signoff.log")")
 [ "$signoff_status" -eq 0 ] || failures=$((failures + 1))
+
+# CLOCK TREE ON THE SIGN-OFF EXTRACTION
+# The targets are measured on the sign-off command's SS parasitics. The flow's 6_final.spef names
+# the flat nets under the divider '/', which leaves most of them bare on the database.
+step clock-tree make_target clock-tree CLOCK_DB="$final_db" CLOCK_SPEF="$root/build/signoff-full/parasitics/SS.spef"
 
 # SUMMARY
 echo
