@@ -5,14 +5,15 @@ out=${LATENCY_BUILD:-$root/build/own/latency}
 [ $# -gt 0 ] || set -- SS TT FF
 mkdir -p "$out"
 
-# One OpenROAD run a corner, two at a time.
+# One OpenROAD run a corner, two at a time, on the sign-off command's extraction (SPEF= names another;
+# the kit's rules have one corner, so each corner reads the same file).
 running=0
 for corner in "$@"; do
   if [ $running -eq 2 ]; then
     wait
     running=0
   fi
-  env -u RECON_SCAN_FREE LATENCY_DB="$results/6_final.odb" LATENCY_SPEF="$results/6_final.spef" \
+  env -u RECON_SCAN_FREE LATENCY_DB="$results/6_final.odb" LATENCY_SPEF="${SPEF:-$root/build/signoff-full/parasitics/SS.spef}" \
     LATENCY_SDC="$root/constraints/recon_func.sdc" LATENCY_CORNER=$corner \
     nice -n 10 openroad -no_init -exit -threads 1 -log "$out/latency_$corner.log" \
     "$root/scripts/clock_latency.tcl" > /dev/null 2>&1 &
