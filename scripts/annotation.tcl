@@ -25,9 +25,12 @@ proc read_spef_flat {file args} {
   }
 }
 
-# Fails when a SPEF left more than a small share of the net drivers without parasitics.
-proc require_annotation {{limit_pct 1.0}} {
-  with_output_to_variable report { report_parasitic_annotation }
+# Fails when a SPEF left more than a small share of the net drivers without parasitics, or when
+# any driver of a loaded net without parasitics matches clock_pattern. The share alone passed the flow's own
+# 6_final.spef on full-8, which names the tree builder's 1,001 clock nets so that none is found:
+# under 1% of the nets, but every one of them a clock net.
+proc require_annotation {{limit_pct 1.0} {clock_pattern ""}} {
+  with_output_to_variable report { report_parasitic_annotation -report_unannotated }
   if {![regexp {Found (\d+) unannotated drivers} $report -> bare]} {
     error "parasitic annotation: no count in the report"
   }
@@ -39,6 +42,39 @@ proc require_annotation {{limit_pct 1.0}} {
   puts [format "parasitic annotation: %d of %d nets without parasitics (%.2f%%)" $bare $drivers $share]
   if {$share > $limit_pct} {
     error [format "parasitic annotation: %.2f%% of the nets have no parasitics, at most %.2f%% allowed" $share $limit_pct]
+  }
+  if {$clock_pattern ne ""} {
+    # The unannotated drivers are listed one a line, indented, after their count.
+    set listed 0
+    set clock_bare {}
+    set in_list 0
+    foreach line [split $report "\n"] {
+      if {[regexp {^Found \d+ unannotated drivers} $line]} {
+        set in_list 1
+      } elseif {[regexp {^Found } $line]} {
+        set in_list 0
+      } elseif {$in_list && [regexp {^\s+(\S+)} $line -> pin]} {
+        incr listed
+        # A driver whose net has no load (the tree builder's dummy loads, clkload*) has no wire.
+        # A name that does not resolve to a pin counts as loaded.
+        set loads 1
+        set object [get_pins -quiet $pin]
+        if {[llength $object] == 1} {
+          set net [get_nets -quiet -of_objects $object]
+          set loads [expr {[llength $net] == 1 ? [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] : 1}]
+        }
+        if {$loads > 0 && [regexp -nocase -- $clock_pattern $pin]} {
+          lappend clock_bare $pin
+        }
+      }
+    }
+    if {$listed != $bare} {
+      error "parasitic annotation: $bare unannotated drivers counted but $listed listed"
+    }
+    if {[llength $clock_bare] > 0} {
+      error "parasitic annotation: [llength $clock_bare] clock drivers without parasitics, first [lindex $clock_bare 0]"
+    }
+    puts "parasitic annotation: no driver without parasitics matches '$clock_pattern'"
   }
 }
 

@@ -19,7 +19,7 @@ if {[catch {
   # Clocks are propagated before the parasitics are read, so the clock nets keep their wires.
   set_propagated_clock [all_clocks]
   read_spef_flat $::env(LATENCY_SPEF)
-  require_annotation
+  require_annotation 1.0 {clk}
 
   # The SDC is read again on the propagated tree, so that the port budgets count from the mean arrival.
   set ::clock_tree_built 1

@@ -149,7 +149,7 @@ if {[catch {
   set_propagated_clock [all_clocks]
   if {[info exists ::env(SPEF)]} {
     read_spef_flat $::env(SPEF)
-    require_annotation
+    require_annotation 1.0 {clk}
     puts "parasitics from $::env(SPEF)"
   } else {
     source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
