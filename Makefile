@@ -73,6 +73,7 @@ stage-gds: $(TECH_LEF)
 # stage-finish and stage-gds then run on VARIANT. stage-extract gives it the parasitics of ECO_FROM,
 # extracted as the sign-off run extracts them. The kit's rules have one corner, so the fast corner
 # reads the same file.
+# stage-eco also copies the scan chain reports of ECO_FROM, which scan-sim reads.
 ECO_FROM ?= base
 ECO_PARASITICS ?= build/eco-parasitics/$(ECO_FROM)
 ECO_SETUP_MARGIN ?= 8
@@ -95,6 +96,9 @@ stage-eco: $(TECH_LEF)
 	cp $(FLOW_WORK)/results/asap7/recon/$(ECO_FROM)/5_route.sdc $(RESULTS)/5_3_eco_start.sdc
 	cp $(FLOW_WORK)/results/asap7/recon/$(ECO_FROM)/1_2_yosys.v $(RESULTS)/1_2_yosys.v
 	cp $(FLOW_WORK)/results/asap7/recon/$(ECO_FROM)/clock_period.txt $(RESULTS)/clock_period.txt
+	mkdir -p $(REPORTS)
+	cp $(FLOW_WORK)/reports/asap7/recon/$(ECO_FROM)/3_recon_scan_chains.rpt $(FLOW_WORK)/reports/asap7/recon/$(ECO_FROM)/3_recon_scan_order.txt \
+	  $(FLOW_WORK)/reports/asap7/recon/$(ECO_FROM)/4_recon_scan_restitch.rpt $(REPORTS)/
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	  ECO_SPEF_SLOW=$(abspath $(ECO_PARASITICS))/SS.spef ECO_SPEF_FAST=$(abspath $(ECO_PARASITICS))/FF.spef \
 	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
@@ -107,11 +111,13 @@ clean-flow:
 # CHECKS
 # DB names the database that the own checks read, CLOCK_DB and CLOCK_SPEF those of the clock-tree check.
 DB ?= $(RESULTS)/3_place.odb
+# The floorplan of an ECO variant is that of the variant it was made from.
+FLOORPLAN_DB ?= $(RESULTS)/2_floorplan.odb
 CLOCK_DB ?= $(RESULTS)/4_cts.odb
 CLOCK_SPEF ?=
 
 check-floorplan:
-	START_DB=$(RESULTS)/2_floorplan.odb PLACED_DB=$(DB) CONFIG=flow/config.mk \
+	START_DB=$(FLOORPLAN_DB) PLACED_DB=$(DB) CONFIG=flow/config.mk \
 	  openroad -no_init -exit -threads $(NUM_CORES) -log $(REPORTS)/check_floorplan.log scripts/check_floorplan.tcl
 
 image:

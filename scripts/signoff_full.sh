@@ -84,7 +84,11 @@ step gating-share make_target gating-share DB="$final_db"
 step four-state make_target four-state
 step power-ratio make_target power-ratio POWER_NETLIST="$results/6_final.v" POWER_SPEF="$final_spef"
 step scan-sim make_target scan-sim DB="$final_db"
-step check-floorplan make_target check-floorplan DB="$final_db"
+floorplan_db=$results/2_floorplan.odb
+if [ ! -s "$floorplan_db" ]; then
+  floorplan_db=$root/build/flow/results/asap7/recon/${variant%_eco}/2_floorplan.odb
+fi
+step check-floorplan make_target check-floorplan DB="$final_db" FLOORPLAN_DB="$floorplan_db"
 
 # HAND-OFF VIEWS
 step views make_target views
