@@ -211,12 +211,15 @@ planned has no run or script defined yet.
        frozen outline the north-east tap lies about 400 um away, so the
        trunk alone needs about 200 ps and the stack comes to about 375 ps.
      - high
-     - Answered by the SLVT clock path and a BUFx12f trunk every 140 um
-       (cts-6): the latest sink sits at 337.7 ps at the tree stage, and the
-       routed register pins of full-7 end at 344.8 ps at SS. The clock entry
-       stays at the south-west corner.
-     - ``make clock-tree`` on the tree snapshot (run cts-6); the sign-off
-       timing run of full-7
+     - Open. The SLVT clock path and a BUFx12f trunk every 140 um (cts-6)
+       put the latest sink at 337.7 ps at the tree stage, but routed and
+       extracted the same tree reaches 374.9 ps (full-7) and 380.3 ps
+       (full-8) at SS over all sinks with the SDC's derate, as the finding
+       foresaw. The 344.8 ps once given here was the sign-off command's
+       register pins without derate. The clock entry stays at the
+       south-west corner; the miss is a pending row.
+     - ``make clock-tree`` on the tree snapshot (run cts-6) and on the
+       sign-off extraction of full-7 and full-8
    * - T2
      - Clock wires are estimated with M7's figures, but leaf nets run on M2
        and M3 behind via stacks, so the tree is built on delays that are too

@@ -21,3 +21,5 @@ full-5,global route (stopped for the placement),-61.1,-228.1,-4.8,0,,,
 full-6,detailed route pass 4 (stopped: signal wires on M8/M9/pad layer),-21.9,-101.2,-10.1,0,494,,113244
 cts-6,clock tree and repair (SLVT tree on the full-6 placement),-0.1,,9.6,,,,112986
 full-7,sign-off (SLVT tree; ECO not run),-37.2,-214,-5.3,0,0,17567,113604
+full-8 route,global route (make stage-timing: setup at SS and hold at FF),14.0,0,7.9,0,,,
+full-8,sign-off (clean-checkout make signoff with the timing ECO),9.2,0,4.2,0,0,17586,113744
