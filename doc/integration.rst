@@ -6,22 +6,16 @@ between the entropy and prediction partition on its west side and the frame
 writeback engine on its east side, and runs at 1.125 GHz. Its port behaviour
 is specified in the Interface of recon, and its budgets in the Plan of recon.
 
-The power figures come from full-7 (commit 6635903 for the tree, 002f5c2
-for the route), the latest routed database. Every other figure here comes
-from full-4 (commit 7a88271), the routed database from which ``make views``
-wrote the hand-off views (GDS, abstract LEF, Liberty at SS, TT and FF,
-netlist, SPEF, and the SDC of both modes at SS and FF), all of which read
-back. The timing models and the SDC read-back take their wires from a SPEF
-read onto the flat database, and on full-7 most drivers stayed unannotated
-that way, so the Liberty arcs rest on too little wire until that reading is
-fixed. Where we measured a figure on a database ourselves, the text says so.
-Neither full-4 nor full-7 is signed off. full-7 misses setup by 37.2 ps at
-SS, hold by 5.3 ps at FF, the clock slew limit on 11 pins and the data slew
-limit on 74. full-4 is not signed off either. Its setup misses by 13.7 ps at SS on 6 internal
-endpoints, its hold by 2.0 ps at FF on 4 scan paths, and its insertion delay
-is 452 ps against the 350 ps of the specification. The outline, the pin sides
-and the supply straps are fixed by the flow, while pin and macro positions
-may move in the next layout.
+The figures here come from full-8, the first layout that a clean-checkout
+``make signoff`` built from the RTL with the timing ECO (commit 29ee7cf,
+routed database ``base_eco``). The clock latency and port timing were
+measured on that database with the sign-off command's own extraction, the
+power on its netlist with the flow's extraction, and the views were written
+from it by the same ``make signoff``. Where a figure comes from an earlier
+layout, the text names it. full-8 meets setup and hold in both modes at every
+corner, and the sign-off command gave SIGNOFF PASS on it; its clock tree
+misses the specification's insertion delay and skew (below). The outline, the pin sides and the supply
+straps are fixed by the flow.
 
 Outline and pins
 ----------------
@@ -77,32 +71,32 @@ must deliver ``axi_clk`` rising with every other ``core_clk`` edge at our
 pins. Both enter at the south end of the west edge, where the SoC clock spine
 drops in. There is no asynchronous crossing inside the block.
 
-The port budgets count from the mean clock arrival at our registers, so the
-SoC tree must treat each clock pin as a sink with the mean latency below and
-bring its own boundary registers to the same arrival. The table gives the
+The table gives the
 late arrival (with the 1.05 derate of the SDC) at every register and latch
 clock pin, the nine SRAM clock pins included, and at the registers that meet
 a port. The last column is the early mean (0.95 derate). ``core_clk`` has
-18,672 sinks (327 port registers) and ``axi_clk`` 106 (44).
+18,680 sinks (332 port registers) and ``axi_clk`` 109 (45).
 
 ======== ====== ======== =============== ============== ============== ==========
 Clock    Corner Mean     Range, all      Mean, port     Range, port    Mean,
                 (ps)     sinks (ps)      registers (ps) registers (ps) early (ps)
 ======== ====== ======== =============== ============== ============== ==========
-core_clk SS     411.8    385.2 to 452.3  418.6          410.0 to 427.3 347.8
-core_clk TT     309.4    290.1 to 350.5  312.1          306.1 to 320.2 262.4
-core_clk FF     251.9    233.8 to 293.0  251.0          245.1 to 258.7 214.4
-axi_clk  SS     402.5    395.1 to 429.5  403.2          395.1 to 408.3 346.4
-axi_clk  TT     308.1    302.2 to 322.4  308.7          302.2 to 312.7 265.7
-axi_clk  FF     254.0    248.9 to 262.1  254.5          248.9 to 257.8 219.5
+core_clk SS     324.1    281.7 to 380.3  327.6          302.2 to 338.4 272.8
+core_clk TT     254.9    219.7 to 312.9  253.0          231.2 to 263.2 215.5
+core_clk FF     218.8    183.0 to 280.7  211.8          192.8 to 223.5 185.5
+axi_clk  SS     319.3    300.9 to 325.2  321.1          315.0 to 325.2 275.3
+axi_clk  TT     256.2    236.2 to 261.1  257.8          253.4 to 261.1 221.8
+axi_clk  FF     222.5    199.2 to 226.9  223.9          220.5 to 226.9 193.3
 ======== ====== ======== =============== ============== ============== ==========
 
-These were measured on the full-4 database with its SPEF (``6_final.odb``,
-``6_final.spef``, functional SDC, one OpenROAD run a corner) by
-``scripts/clock_latency.sh SS TT FF``. The SS maxima equal the routed figures
-of full-4 (452.3 ps and 429.5 ps). The clock-tree figures in the Liberty
-models (SS ``core_clk`` 333.0 to 422.2 ps) are taken without the BUFx4 driver
-on the clock port, so the SoC should balance to this table instead.
+These were measured on the full-8 database with the sign-off command's SS
+extraction (``6_final.odb``, functional SDC, one OpenROAD run a corner) by
+``scripts/clock_latency.sh SS TT FF``; the kit's extraction rules have one
+corner, so every corner reads the same parasitics. The SS maxima are the
+routed figures of ``make clock-tree`` on the same reading: ``core_clk``
+misses the specification's 350 ps insertion delay (380.3 ps, latest at the
+far east tap) and 80 ps skew (98.6 ps), and ``axi_clk`` is within both
+(325.2 ps, 24.3 ps). The latest SRAM clock pin is at 364.6 ps at SS.
 
 Port timing
 -----------
@@ -111,34 +105,36 @@ Every input port drives a register, or the enable of its interface's
 registers, and every output comes from a register. The only logic on a port
 path is the reset qualification of ready and valid. The table gives the
 plan's budgets, counted from the mean clock arrival, and the worst slack that
-we measured against them on the full-4 database with the same command as the
+we measured against them on the full-8 database with the same command as the
 clock latency, setup at SS and hold at FF.
 
 ============================== ========= ======================== ======== =======
 Ports                          Clock     External budget          Setup SS Hold FF
 ============================== ========= ======================== ======== =======
-coef_*, blk_* in               core_clk  arrive 355 ps after      58.7 ps  11.4 ps
-pred_*, rec_ready in           core_clk  arrive 445 ps after      25.2 ps  18.5 ps
-out_ready in                   core_clk  arrive 355 ps after      66.2 ps  8.5 ps
-s_axi_* in                     axi_clk   arrive 800 ps after      572.7 ps 13.0 ps
-coef_ready, blk_ready out      core_clk  valid 400 ps before next 143.5 ps 59.7 ps
-pred_ready, rec_* out          core_clk  valid 400 ps before next 154.4 ps 42.7 ps
-out_* out                      core_clk  valid 400 ps before next 131.9 ps 63.5 ps
-s_axi_* out                    axi_clk   valid 800 ps before next 650.9 ps 41.8 ps
+coef_*, blk_* in               core_clk  arrive 355 ps after      166.2 ps 15.3 ps
+pred_*, rec_ready in           core_clk  arrive 445 ps after      44.2 ps  19.2 ps
+out_ready in                   core_clk  arrive 355 ps after      29.9 ps  41.7 ps
+s_axi_* in                     axi_clk   arrive 800 ps after      574.4 ps 9.1 ps
+coef_ready, blk_ready out      core_clk  valid 400 ps before next 255.9 ps 59.6 ps
+pred_ready, rec_* out          core_clk  valid 400 ps before next 241.6 ps 37.3 ps
+out_* out                      core_clk  valid 400 ps before next 77.3 ps  65.9 ps
+s_axi_* out                    axi_clk   valid 800 ps before next 709.7 ps 40.3 ps
 ============================== ========= ======================== ======== =======
 
-Every port path meets its budget. The tightest setup is ``rec_ready`` into
-the enable of a clock gate in the return port, and the outputs are limited by
-the reset qualification. In ``func`` the scan ports take the ``coef_*``
-budgets, and in ``shift`` every port has 3 ns against the 10 ns scan clock.
-Inputs are characterized with a BUFx4 (LVT) driver and outputs with a 5 fF
+Every port path meets its budget. The tightest setup is ``out_ready`` into
+the enable of a clock gate of the output port, then ``rec_ready`` into the
+return port's gate, and the outputs are limited by the reset qualification.
+In ``func`` the scan ports take the ``coef_*`` budgets, and in ``shift``
+every port has 3 ns against the 10 ns scan clock. Inputs are characterized with a BUFx4 (LVT) driver and outputs with a 5 fF
 load.
 
 The Liberty views (``recon_ss.lib``, ``recon_tt.lib``, ``recon_ff.lib``) give
 each port's timing at the port, counted from the clock at our clock pin, so
 our insertion delay is inside every arc. A negative setup means that data may
 arrive after the edge at the pin. The worst port of each interface at SS
-(clock to output at 5 fF) is:
+(clock to output at 5 fF) in the Liberty of full-4 is below; the Liberty of
+full-8 was written and read back by its ``make signoff``, but this table was
+not taken from it again:
 
 ========== ================= ========== ================ ========== ================
 Interface  Worst setup port  Setup (ps) Worst hold port  Hold (ps)  Clock to out (ps)
@@ -226,22 +222,28 @@ Power and supply
 
 The table gives the power of each case on the routed netlist with its
 parasitics, from the bench's ``workload``, ``idle`` and ``partial`` (1080p60)
-runs (full-7, ``make power-ratio``, the SLVT clock tree). The SRAMs are left
-out of the measured figures, and their column is an estimate of 2 mW a macro
-at full load scaled by chip-enable time, from a typical-only model. Share is
-the cells' power against full load at the same corner. All other figures are
-in mW.
+runs (full-8, ``make power-ratio`` in its ``make signoff``). The SRAMs are
+left out of the measured figures, and their column is an estimate of 2 mW a
+macro at full load scaled by chip-enable time, from a typical-only model.
+Share is the cells' power against full load at the same corner. All other
+figures are in mW.
 
 ========= ====== ===== ========= ===== ======= ===== ========= =====
 Case      Corner Clock Registers Logic Leakage Cells Share     SRAM
 ========= ====== ===== ========= ===== ======= ===== ========= =====
-Full load TT     16.42 5.06      5.16  0.49    27.12 100%      18.00
+Full load TT     16.43 5.06      5.16  0.49    27.13 100%      18.00
 Full load SS     14.59 4.14      4.33  3.26    26.31 100%      18.00
-Idle      TT     1.40  0.12      0.00  0.62    2.15  7.91%     0
-Idle      SS     1.25  0.10      0.00  4.20    5.54  21.07%    0
-1080p60   TT     4.21  1.00      0.94  0.53    6.67  24.61%    2.57
+Idle      TT     1.41  0.12      0.00  0.62    2.15  7.92%     0
+Idle      SS     1.25  0.10      0.00  4.20    5.55  21.08%    0
+1080p60   TT     4.21  1.00      0.94  0.53    6.68  24.61%    2.57
 1080p60   SS     3.75  0.82      0.78  3.57    8.92  33.91%    2.57
 ========= ====== ===== ========= ===== ======= ===== ========= =====
+
+The 1080p60 window is three CTU periods of the stream: a 1920 x 1080 frame
+is 30 x 17 = 510 CTUs, so at 60 frames a second one CTU arrives every
+32,679.7 ns, and the window of 98,040.0 ns holds exactly three of them. The
+bench issues one CTU a period, so the window has the stream's mean power,
+though it is far shorter than the 16.7 ms frame time.
 
 The idle and 1080p60 limits (15% and 40%) are judged at TT. At SS leakage
 makes up most of the idle figure.
@@ -254,11 +256,13 @@ M2 rails. The M9 obstruction of the LEF covers the straps, so the SoC must
 join them end-on at the north and south edges, with its own M9 straps of the
 same width on the same x positions.
 
-The sign-off IR check of full-4 (static, 73.8 mW at 0.70 V with the SRAMs as
-their Liberty states them, ideal supplies at every M9 pin shape) found the
-worst drop at the column SRAM, 11.0 mV (1.57%) on VDD and 9.7 mV (1.39%) on
-VSS. Of the 18.9 mV that 3% a rail gives at 0.63 V, that leaves the SoC grid
-up to our pins 7.9 mV on VDD and 9.2 mV on VSS.
+The sign-off IR check of full-8 (static, with the SRAMs as their Liberty
+states them, ideal supplies at the 15 M9 pin shapes of each net) found the
+worst drop at the column SRAM, 11.2 mV (1.60%) on VDD and 9.7 mV (1.39%) on
+VSS. The sign-off run put the whole block at 73.3 mW for that check, 46.1 mW
+of it in the SRAM models. Of the 3% a rail that the specification allows,
+the block takes 1.60% on VDD and 1.39% on VSS, and the rest is left to the
+SoC grid up to our pins.
 
 Scan and modes
 --------------
@@ -271,24 +275,21 @@ all gates are open in shift.
 ===== ====== ============ =====================================
 Chain Flops  At scan_out  Clock
 ===== ====== ============ =====================================
-0-3   2,346  as shifted   ``core_clk``
-4-6   2,345  inverted     ``core_clk``
-7     2,345  inverted     ``axi_clk`` then ``core_clk``, lockup
+0-6   2,347  inverted     ``core_clk``
+7     2,346  as shifted   ``axi_clk`` then ``core_clk``, lockup
                           latch ``scan_lockup_7_0`` between
 ===== ====== ============ =====================================
 
-The chains hold 18,764 scan flops (18,661 on ``core_clk`` and 103 on
-``axi_clk``) from ``scan_in[i]`` to ``scan_out[i]``. A chain of odd length
-arrives inverted, because the scan flop shifts its inverted input to QN. A
-load takes 2,346 cycles (23.5 us at 100 MHz). The four reset synchronizer
-flops and the SRAMs are not on the chains. The shift simulation passes all
-eight chains on the routed netlist (full-4, ``make scan-sim``).
+The chains hold 18,775 scan flops from ``scan_in[i]`` to ``scan_out[i]``. A
+chain of odd length arrives inverted, because the scan flop shifts its
+inverted input to QN. A load takes 2,347 cycles (23.5 us at 100 MHz). The
+SRAMs are not on the chains. The shift simulation passes all eight chains on
+the routed netlist of full-8 (``make scan-sim``, 4,710 shift cycles).
 
-full-4 was stitched in placement order, in bands from south to north with
-both chain ends at the west end near the scan ports. The flow now stitches
-each chain again after the clock tree, so that the flops of one clock net
-follow each other. Chain ends, lengths and the lockup latch stay, but the
-order inside a chain changes, so test patterns must be generated from the
+The flow stitches the chains in placement order and again after the clock
+tree, so that the flops of one clock net follow each other. Chain ends,
+lengths and the lockup latch are fixed by the flow, but the order inside a
+chain follows the layout, so test patterns must be generated from the
 netlist that is handed over with the layout.
 
 What was not checked or rests on an estimate
@@ -299,8 +300,9 @@ What was not checked or rests on an estimate
   estimate.
 * The SRAMs are the kit's abstract macros, so nothing inside them is checked
   by DRC or LVS.
-* DRC ran on 113 of the die's 561 windows and found one V1 corner-spacing
-  marker. The other windows are unchecked.
+* DRC ran on 113 of the die's 561 windows of full-8 and found no marker in
+  them. The other windows are unchecked, and 55,425 markers of 18 rules that
+  the kit's stock blocks break too are not judged by the sign-off command.
 * The platform's extraction rules hold one corner, so ``recon_ss.spef`` and
   ``recon_ff.spef`` are the same extraction. Every corner's figures here rest
   on it.
@@ -308,10 +310,15 @@ What was not checked or rests on an estimate
   and FF only.
 * The power ratios are judged at TT on short windows of the bench (the
   1080p60 window is three CTU periods, not a frame).
-* Timing is not signed off (setup -13.7 ps at SS, hold -2.0 ps at FF), and
-  the insertion delay is 102 ps over the specification's 350 ps.
-* The netlist of full-4 is proved equivalent to the synthesized netlist, but
-  not yet to the RTL. Its synthesis predates the change that keeps a named
-  flop for every RTL register, and 6,336 of 18,520 next states fail.
+* The clock tree misses the specification: ``core_clk`` reaches 380.3 ps of
+  insertion delay and 98.6 ps of skew at SS against 350 ps and 80 ps. Setup
+  and hold are met at every corner in both modes (setup +9.2 ps at SS, hold
+  +4.2 ps at FF) with that tree.
+* The ``rtl`` check of full-8 proves the netlist against the RTL except 119
+  of 58,135 compare points, which rest on 20,000 random cycles, and compares
+  with ``scan_en`` at 0 only. In the ``make signoff`` run it was killed for
+  memory; it passed in the second run of the sign-off command on the same
+  database, which gave SIGNOFF PASS.
 * The port slack above was measured in ``func`` only. The ``shift`` budgets
   rest on the sign-off run.
+* The Liberty worst-port table above was taken from full-4's views.
