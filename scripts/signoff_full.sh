@@ -68,30 +68,49 @@ signoff_verdict() {
   fi
   return "$status"
 }
+# The command peaks at about 30 GB beside the own checks on a 47 GB machine. If memory runs out, the
+# kernel is told to stop an own check rather than the command: the command's processes get an
+# out-of-memory score of -900 and the own checks +500. An own check stopped by SIGKILL while the
+# command runs is run once more after it, and both runs stay in the summary; the second decides.
 echo "== signoff: signoff run $config -D variant=$variant (in the background)"
 signoff_started=$(date +%s)
 (
+  echo -900 > /proc/self/oom_score_adj 2>/dev/null || echo "out-of-memory score of the command not lowered (not permitted)"
   signoff_verdict > "$logs/signoff.log" 2>&1
   echo $? > "$logs/signoff.status"
 ) &
 signoff_job=$!
+echo 500 > /proc/self/oom_score_adj
+killed=()
+own_step() {
+  step "$@"
+  local status=$?
+  # make reports a child stopped by SIGKILL as 'Error 137'; the first run's failure is then replaced
+  # by that of the second.
+  if [ "$status" -ne 0 ] && grep -aq 'Error 137\|Killed' "$logs/$1.log"; then
+    echo "$1 was stopped by SIGKILL; it runs again after the sign-off command"
+    killed+=("$*")
+    failures=$((failures - 1))
+  fi
+  return "$status"
+}
 
 # OWN CHECKS ON THE FINAL DATABASE
 final_db=$results/6_final.odb
 final_spef=$results/6_final.spef
-step placed-cells make_target placed-cells DB="$final_db"
-step gating-share make_target gating-share DB="$final_db"
-step four-state make_target four-state
-step power-ratio make_target power-ratio POWER_NETLIST="$results/6_final.v" POWER_SPEF="$final_spef"
-step scan-sim make_target scan-sim DB="$final_db"
+own_step placed-cells make_target placed-cells DB="$final_db"
+own_step gating-share make_target gating-share DB="$final_db"
+own_step four-state make_target four-state
+own_step power-ratio make_target power-ratio POWER_NETLIST="$results/6_final.v" POWER_SPEF="$final_spef"
+own_step scan-sim make_target scan-sim DB="$final_db"
 floorplan_db=$results/2_floorplan.odb
 if [ ! -s "$floorplan_db" ]; then
   floorplan_db=$root/build/flow/results/asap7/recon/${variant%_eco}/2_floorplan.odb
 fi
-step check-floorplan make_target check-floorplan DB="$final_db" FLOORPLAN_DB="$floorplan_db"
+own_step check-floorplan make_target check-floorplan DB="$final_db" FLOORPLAN_DB="$floorplan_db"
 
 # HAND-OFF VIEWS
-step views make_target views
+own_step views make_target views
 
 wait "$signoff_job"
 signoff_status=$(cat "$logs/signoff.status" 2>/dev/null || echo 1)
@@ -99,6 +118,13 @@ echo "== signoff"
 tail -n 3 "$logs/signoff.log"
 summary+=("$(printf '%-16s %4d %7d s  %s' signoff "$signoff_status" $(($(date +%s) - signoff_started)) "$logs/signoff.log")")
 [ "$signoff_status" -eq 0 ] || failures=$((failures + 1))
+echo 0 > /proc/self/oom_score_adj 2>/dev/null || true
+for again in "${killed[@]}"; do
+  set -- $again
+  name=$1
+  shift
+  step "$name-again" "$@"
+done
 
 # CLOCK TREE ON THE SIGN-OFF EXTRACTION
 # The targets are measured on the sign-off command's SS parasitics. The flow's 6_final.spef names
