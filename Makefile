@@ -23,7 +23,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)' TECH_LEF=$(TECH_LEF)
 
 .PHONY: synth floorplan place cts route finish stage-cts stage-grt stage-grt-hold stage-drt stage-extract stage-eco stage-finish stage-gds ci ci-flow early check-floorplan image clean-flow cases model-check
-.PHONY: placed-cells gating-share clock-tree four-state power-ratio scan-sim stage-timing views views-readback hold-cells signoff
+.PHONY: placed-cells gating-share clock-tree four-state power-ratio scan-sim stage-timing views views-readback liberty-ports hold-cells signoff
 .PHONY: regress formal
 
 # TECHNOLOGY
@@ -171,6 +171,11 @@ views:
 
 views-readback:
 	VIEWS=$(CURDIR)/build/views THREADS=3 scripts/views_readback.sh
+
+# worst port of each interface in the Liberty of one corner, as the table in the integration notes
+LIBERTY_CORNER ?= ss
+liberty-ports:
+	$(PYTHON) scripts/liberty_ports.py build/views/recon_$(LIBERTY_CORNER).lib
 
 # FULL SIGN-OFF
 # Every step runs even after one fails, and the summary at the end gives each exit status.
