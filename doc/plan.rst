@@ -569,7 +569,9 @@ CTU limit is 9,191 cycles, and the worst CTU scaled to 16 multipliers must
 stay within 6,400. The figure marked (est.) rests on the gate-level
 netlist after the stock clock tree of full-1, without wires. The power
 ratios of full-8 use the routed netlist with its extracted wires. All
-power figures are at the typical corner with the SRAMs left out.
+power figures are at the typical corner with the SRAMs left out. full-9, the
+clean-checkout run of release 1.0, rebuilt full-8's database exactly and
+gave the same figures.
 
 ================================= ============= ================ ================= ==========================
 Figure                            Limit         Plan estimate    Measured          Run

@@ -23,3 +23,4 @@ cts-6,clock tree and repair (SLVT tree on the full-6 placement),-0.1,,9.6,,,,112
 full-7,sign-off (SLVT tree; ECO not run),-37.2,-214,-5.3,0,0,17567,113604
 full-8 route,global route (make stage-timing: setup at SS and hold at FF),14.0,0,7.9,0,,,
 full-8,sign-off (clean-checkout make signoff with the timing ECO),9.2,0,4.2,0,0,17586,113744
+full-9,sign-off (release 1.0: clean-checkout make signoff of 3926b57; same database as full-8),9.2,0,4.2,0,0,17586,113744

@@ -62,15 +62,16 @@ signoff_verdict() {
   local status=$?
   local verdict
   verdict=$(grep -a '^SIGNOFF ' "$logs/signoff.log" | tail -n 1)
-  if [ "$verdict" != "SIGNOFF PASS" ]; then
+  # The verdict line goes on with the level and the counts: "SIGNOFF PASS recon: 28 passed; ...".
+  if ! [[ "$verdict" =~ ^SIGNOFF\ PASS(\ |$) ]]; then
     echo "verdict '${verdict:-none}' is not SIGNOFF PASS"
     [ "$status" -ne 0 ] || status=1
   fi
   return "$status"
 }
-# The command peaks at about 30 GB beside the own checks on a 47 GB machine. If memory runs out, the
-# kernel is told to stop an own check rather than the command: the command's processes get an
-# out-of-memory score of -900 and the own checks +500. An own check stopped by SIGKILL while the
+# The command and the own checks peak at about 44 GB together on a 47 GB machine. If memory runs
+# out, the kernel is told to stop an own check rather than the command: the own checks get an
+# out-of-memory score of +500, and the command's -900 where lowering is permitted. An own check stopped by SIGKILL while the
 # command runs is run once more after it, and both runs stay in the summary; the second decides.
 echo "== signoff: signoff run $config -D variant=$variant (in the background)"
 signoff_started=$(date +%s)
