@@ -23,7 +23,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)' TECH_LEF=$(TECH_LEF)
 
 .PHONY: synth floorplan place cts route finish stage-cts stage-grt stage-grt-hold stage-drt stage-extract stage-eco stage-finish stage-gds ci ci-flow early check-floorplan image clean-flow cases model-check
-.PHONY: placed-cells gating-share clock-tree four-state power-ratio scan-sim stage-timing views views-readback liberty-ports hold-cells signoff
+.PHONY: placed-cells gating-share clock-tree clock-paths four-state power-ratio scan-sim stage-timing views views-readback liberty-ports hold-cells signoff
 .PHONY: regress formal
 
 # TECHNOLOGY
@@ -140,6 +140,18 @@ gating-share:
 
 clock-tree:
 	CTS_DB=$(CLOCK_DB) $(if $(CLOCK_SPEF),SPEF=$(CLOCK_SPEF)) SDC=constraints/recon_func.sdc openroad -no_init -exit -threads 1 scripts/clock_tree.tcl
+
+# Clock path stages by tap, and stage by stage for chosen sinks (TAP:latest, TAP:earliest or a pin name)
+PATHS_DB ?= $(CLOCK_DB)
+PATHS_SPEF ?=
+PATHS_ESTIMATE ?= placement
+PATHS_SINKS ?= 3_0:latest 1_1:earliest
+LEAF_DRIVER := $(shell sed -n 's/^export RECON_LEAF_DRIVER = //p' flow/config.mk)
+
+clock-paths:
+	PATHS_DB=$(PATHS_DB) PATHS_SPEF=$(PATHS_SPEF) PATHS_ESTIMATE=$(PATHS_ESTIMATE) PATHS_SINKS='$(PATHS_SINKS)' \
+	  PATHS_SDC=constraints/recon_func.sdc RECON_LEAF_DRIVER=$(LEAF_DRIVER) \
+	  openroad -no_init -exit -threads 1 scripts/clock_paths.tcl
 
 four-state:
 	scripts/four_state.sh

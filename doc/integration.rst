@@ -6,7 +6,7 @@ between the entropy and prediction partition on its west side and the frame
 writeback engine on its east side, and runs at 1.125 GHz. Its port behaviour
 is specified in the Interface of recon, and its budgets in the Plan of recon.
 
-The figures here belong to release 1.0 (commit 3926b57, tag ``v1.0``),
+The figures here belong to release 1.0 (commit 3926b57),
 whose clean-checkout ``make signoff`` (full-9) rebuilt exactly the database
 of full-8 (commit 29ee7cf, routed database ``base_eco``): the same netlists,
 routed databases and GDS records. The power, the views, the Liberty table and
@@ -247,8 +247,9 @@ is 30 x 17 = 510 CTUs, so at 60 frames a second one CTU arrives every
 bench issues one CTU a period, so the window has the stream's mean power,
 though it is far shorter than the 16.7 ms frame time.
 
-The idle and 1080p60 limits (15% and 40%) are judged at TT. At SS leakage
-makes up most of the idle figure.
+The idle and 1080p60 limits (15% and 40%) are judged at TT, for the reason
+given in the plan's Power section. At SS leakage makes up most of the idle
+figure, and idle is 21.08% of full load there, above 15%.
 
 The supply enters on 30 vertical M9 straps, 1.6 um wide, running y 1.07 to
 160.66 um. VSS straps start at x = 2.28 um and VDD straps at x = 5.48 um,

@@ -247,7 +247,10 @@ rectangle of that area is 267.2 x 133.6 um, and we round it to
 **268 x 134 um** (35,912 um2, 53.7%). On the 0.054 um site and 0.27 um row
 grid the flow takes 267.84 x 133.38 um (4,960 sites by 494 rows, 54.0%) with
 a 1.08 um margin to the die. The outline joins the locked limits at RTL
-freeze, after the first synthesis has replaced these figures.
+freeze, after the first synthesis has replaced these figures. The frozen core
+is 319.14 x 159.57 um (die 321.30 x 161.73 um), sized at 54% from the full-5
+netlist of 18,915 flops, so the flop counts below that rest on the first
+estimate of 10,000 are superseded by it.
 
 The placed count is held against the budget in Planned size, not against
 this estimate.
@@ -403,22 +406,34 @@ Clock tree
 ----------
 
 Both clocks enter at the south-west corner. Each drives a root buffer at its
-port and a spine of BUFx12f repeaters in SLVT, at most 140 um apart, that runs
-east at the height of the farthest tap. A rib leaves the spine at each zone
-column and ends in one tap per zone, at the centroid of the zone's registers.
-At each column the spine wire drives the rib buffers beside the buffer that
-carries the spine on east, so a rib starts one stage below the spine. The
-core is cut into 4 x 2 zones, so ``core_clk`` has eight taps and ``axi_clk``
-one tap in each zone that holds its registers. The far taps lie 230 to 330 um
-from the entry.
+port and a spine that runs east at the height of the farthest tap. The core
+is cut into 6 x 2 zones, so ``core_clk`` has up to twelve taps and
+``axi_clk`` one tap in each zone that holds its registers, each at the
+centroid of its zone's registers. The spine's BUFx12f repeaters in SLVT stand
+evenly along it, at most 140 um apart, from the root to the last column. Each
+zone column takes its ribs off the spine net that passes it, so a column adds
+no stage to the columns beyond it, and a tap within 20 um of the spine hangs
+on it without a rib. A rib buffer drives the wire to a tap farther away. The
+far taps lie 230 to 330 um from the entry.
 
-Trunk and zone nets are routed on M6 (east-west) and M7 (north-south) only,
-which have about 0.6 times the resistance-capacitance product of M5 per um,
-and keep double spacing at the layers' own width. The kit's width table on M6
-and M7 allows 0.032 um or at least 0.160 um, and both layers take rectangles
-only, so a double-width rule is not legal there. The tree builder and the
-repairs estimate clock wires with M7's figures. Leaf nets reach the register
-pins on the lower layers.
+Trunk nets (root, spine, ribs and taps) are kept on M6 (east-west) and M7
+(north-south), which have about 0.6 times the resistance per um of M4 and M5
+(12 against 20 ohm/um). The global router takes the cheapest layer in vias,
+and on full-8 it put 92% of the trunk and 93% of the zone nets on M4 and M5.
+Trunk nets therefore take a rule at global route whose M4 and M5 width no
+routing cell can hold, with double spacing on M6 and M7. Zone nets keep M4 to
+M7 with double spacing on M5 to M7. For detailed routing both rules take the
+layers' own width with double spacing, because the kit's width table on M6 and
+M7 allows 0.032 um or at least 0.160 um and M2 to M6 take rectangles only.
+Leaf nets reach the register pins on the lower layers.
+
+The tree builder, the balance and the repairs estimate clock wires with M7's
+figures. That is right for the trunk on M6 and M7. Zone nets route mostly on
+M4 and M5, where the double spacing offsets the higher resistance: on full-8
+the zone levels of each tap came out within 4 ps of their estimate on average
+(run cts-7). The routed tree adds what the estimate leaves out, which on
+full-8 was 12 ps on the latest path below its tap (leaf wires on M2 and M3 and
+one long zone net on M4 and M5).
 
 Each unit gate (``recon_clock_gate``) gets a copy in every zone that holds its
 loads, placed beside the zone's tap, which drives it directly. Unit gates and
@@ -427,9 +442,11 @@ that synthesis infers for a register group is cut into clusters of at most 24
 registers within 40 um (half perimeter), and each cluster gets its own
 ICGx8DC copy in SLVT on the same enable, which drives its registers without a
 tree. The tree builder makes the zone trees below the unit gate copies from
-SLVT buffers, with clusters of at most 30 sinks within 60 um. Each SRAM clock
-pin gets a trunk buffer beside it, hung one level above the nearest register leaf of its unit, so the
-SRAMs stop with their unit.
+SLVT buffers, with clusters of at most 30 sinks within 60 um. The smaller
+zones of 53 x 80 um take the deepest zone trees from three levels to two or
+three. Each SRAM clock pin gets a trunk buffer beside it, hung one level
+above the nearest register leaf of its unit, so the SRAMs stop with their
+unit.
 
 The tree is balanced end to end. With every pad taken out, the latest sink
 sets the insertion delay, and early branches get BUFx4f delay buffers in front
@@ -438,14 +455,19 @@ only as far as its own latest sink may go, so the latest path carries no pad,
 and a wide branch leaves the rest to the branches below it. Both clocks are
 balanced together, since they are edge-aligned.
 
+The budget is set on the tree stage's estimate, with the routing addition
+measured on full-8 and 10 ps of margin kept under the limit.
+
 =================== ======== =====================================
 Level               Budget   Notes
 =================== ======== =====================================
-Trunk to tap        175 ps   far east tap, about 0.33 ps/um
+Trunk to tap        155 ps   far taps, spine and one rib
 Unit gate copy      28 ps    ICG beside the tap
-Zone tree           107 ps   two or three levels
-Leaf gate copy      27 ps    ICGx8DC drives its registers
-Latest sink         337 ps   limit 350 ps, 13 ps margin
+Zone tree           110 ps   two or three levels
+Leaf gate copy      30 ps    ICGx8DC drives its registers
+Tree stage          323 ps   latest sink, pads taken out
+Routing addition    17 ps    12 ps measured below the tap, 5 ps trunk
+Routed latest sink  340 ps   limit 350 ps, 10 ps margin
 =================== ======== =====================================
 
 The window of 40 ps in placement leaves 40 ps against the 80 ps skew limit
@@ -485,8 +507,15 @@ With i = 0.15 and T between 3,086 (the fastest mixed estimate) and 6,400,
 that is 0.15 + 0.85 x 0.084 = 22% to 0.15 + 0.85 x 0.174 = 30%.
 
 In idle every unit gate is closed and every SRAM chip enable is low. Only
-the trunk up to the unit gates and the ungated flops still toggle, besides
-leakage.
+the trunk up to the unit gates, the delay pads above the unit gates and the
+ungated flops still toggle, besides leakage.
+
+We judge the idle and 1080p60 ratios at TT, the corner at which the sign-off
+command reports power. They describe the average power of a block in service,
+while SS at 0.63 V and 100 C is the corner that bounds timing, where leakage
+is about seven times that at TT. Both corners' figures are reported. At SS
+idle is 21.08% of full load on full-9, above the 15% limit, and 1080p60 is
+33.91%.
 
 * At least 90% of flops sit behind a clock gate. Of about 10,000 flops only
   about 100 are ungated: the gate-enable flops, the reset synchronizers and

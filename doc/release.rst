@@ -1,11 +1,11 @@
 Release 1.0 of recon
 ====================
 
-Release 1.0 is commit 3926b57, tagged ``v1.0``. Its clean-checkout
+Release 1.0 is commit 3926b57. The repository carries no tag for it. Its clean-checkout
 ``make signoff`` (run full-9, record in runs/full-9.rst) built the block
 from the RTL with an empty build folder at 12 threads and gave the
 README's figures. The hand-off views are the ones that run wrote to
-``build/views/``, and they are rebuilt by the same command from the tag.
+``build/views/``, and they are rebuilt by the same command from that commit.
 
 The block is signed off by the sign-off command at level ``recon`` in both
 modes (``SIGNOFF PASS recon: 28 passed``). The clock tree misses the specification's insertion delay

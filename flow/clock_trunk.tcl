@@ -186,12 +186,10 @@ proc trunk_wire {net from to} {
 }
 
 # TRUNK AND TAPS OF ONE CLOCK
-# The port drives a root buffer, a spine runs east, and one rib at each zone column reaches that
-# column's taps. At each column the spine wire drives the rib buffers and the spine buffer that goes
-# on east side by side, so that a rib starts one stage below the spine and no spine buffer drives
-# rib wire. Each tap drives the unit gate copies of its zone, which stand beside it, and one
-# register buffer for the rest of the zone's loads (ungated registers and the copies of leaf gates
-# on the port clock). The tap net then needs no tree, and a unit gate is one stage below its tap.
+# The port drives a root buffer and a spine runs east from it. Each zone column takes its ribs off the
+# spine, and each tap drives the unit gate copies of its zone, which stand beside it, and one register
+# buffer for the rest of the zone's loads (ungated registers and the copies of leaf gates on the port
+# clock). The tap net then needs no tree, and a unit gate is one stage below its tap.
 proc build_trunk {port} {
   set block [ord::get_db_block]
   set ::trunk_clock [$block findBTerm $port]
@@ -252,24 +250,57 @@ proc build_trunk {port} {
     dict lappend columns [lindex [split $zone _] 0] $zone
   }
 
-  set net $root
-  set from [list $root_x $port_y]
-  set last [lindex [lsort -integer [dict keys $columns]] end]
+  # SPINE
+  # Repeaters stand evenly along the spine, at most RECON_TRUNK_STEP apart, from the root to the
+  # last column. Each column's ribs start from the spine net that passes it, so a column adds no
+  # stage to the columns beyond it. A tap within RECON_TAP_REACH um of its branch point hangs on the
+  # spine net directly.
+  set branches [dict create]
   foreach column [lsort -integer [dict keys $columns]] {
     set x 0
     foreach zone [dict get $columns $column] {
       set x [expr {$x + [lindex [dict get $taps $zone] 0]}]
     }
-    set branch [list [expr {round($x / double([llength [dict get $columns $column]]))}] $spine_y]
-    set spine [trunk_wire $net $from $branch]
-    if {$column != $last} {
-      set net [trunk_buffer "${port}_branch_$column" {*}$branch $spine]
+    dict set branches $column [expr {round($x / double([llength [dict get $columns $column]]))}]
+  }
+  set last_x [dict get $branches [lindex [lsort -integer [dict keys $branches]] end]]
+  set vertical [expr {abs($spine_y - $port_y)}]
+  set length [expr {$vertical + abs($last_x - $root_x)}]
+  set count [expr {int(ceil($length / double($::trunk_step))) - 1}]
+  set spine_nets [list $root]
+  set spine_starts [list 0]
+  for {set i 1} {$i <= $count} {incr i} {
+    set distance [expr {$length * $i / ($count + 1)}]
+    if {$distance <= $vertical} {
+      set x $root_x
+      set y [expr {$port_y + ($spine_y > $port_y ? $distance : -$distance)}]
+    } else {
+      set x [expr {$root_x + ($distance - $vertical)}]
+      set y $spine_y
     }
-    set from $branch
+    lappend spine_nets [trunk_buffer "${port}_trunk_[incr ::trunk_index]" $x $y [lindex $spine_nets end]]
+    lappend spine_starts $distance
+  }
+  set reach [expr {$::env(RECON_TAP_REACH) * [$block getDbUnitsPerMicron]}]
+
+  foreach column [lsort -integer [dict keys $columns]] {
+    set branch [list [dict get $branches $column] $spine_y]
+    set distance [expr {$vertical + abs([lindex $branch 0] - $root_x)}]
+    set segment 0
+    foreach start $spine_starts {
+      if {$start <= $distance} {
+        set spine [lindex $spine_nets $segment]
+      }
+      incr segment
+    }
     foreach zone [dict get $columns $column] {
       set tap [dict get $taps $zone]
-      set rib [trunk_buffer "${port}_rib_$zone" {*}$branch $spine]
-      set rib [trunk_wire $rib $branch $tap]
+      if {abs([lindex $tap 0] - [lindex $branch 0]) + abs([lindex $tap 1] - [lindex $branch 1]) <= $reach} {
+        set rib $spine
+      } else {
+        set rib [trunk_buffer "${port}_rib_$zone" {*}$branch $spine]
+        set rib [trunk_wire $rib $branch $tap]
+      }
       set tap_net [trunk_buffer "${port}_tap_$zone" {*}$tap $rib]
       set register_net ""
       foreach iterm [dict get $loads $zone] {

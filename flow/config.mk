@@ -76,11 +76,12 @@ export POST_DETAIL_PLACE_TCL = $(RECON_FLOW)/placed.tcl
 # Every cell from the port to the leaf copies is SLVT. The same tree in LVT is 63 ps slower at SS,
 # which puts it over the insertion limit. The pads stay LVT.
 # A repeated M7 line at SS is fastest with BUFx12f about 140 um apart, 0.31 ps/um in SLVT against
-# 0.41 ps/um for BUFx16f in LVT 100 um apart.
+# 0.41 ps/um for BUFx16f in LVT 100 um apart. A tap that lies on the spine hangs on it without a rib.
 export PRE_CTS_TCL = $(RECON_FLOW)/cts.tcl
-export RECON_CLOCK_ZONES = 4 2
+export RECON_CLOCK_ZONES = 6 2
 export RECON_TRUNK_BUFFER = BUFx12f_ASAP7_75t_SL
 export RECON_TRUNK_STEP = 140
+export RECON_TAP_REACH = 20
 export RECON_UNIT_DRIVER = ICGx2_ASAP7_75t_SL
 export RECON_LEAF_REGISTERS = 24
 export RECON_LEAF_SPAN = 40

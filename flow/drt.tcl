@@ -13,7 +13,7 @@ set block [ord::get_db_block]
 set units [$tech getDbUnitsPerMicron]
 set widths {}
 set spacings {}
-foreach layer {M5 M6 M7} {
+foreach layer {M4 M5 M6 M7} {
   set tech_layer [$tech findLayer $layer]
   lappend widths $layer [expr {double([$tech_layer getWidth]) / $units}]
   lappend spacings $layer [expr {2.0 * [$tech_layer getSpacing] / $units}]
@@ -24,7 +24,7 @@ set narrow [$block findNonDefaultRule clock_1w2s]
 set moved 0
 foreach net [$block getNets] {
   set rule [$net getNonDefaultRule]
-  if {$rule ne "NULL" && [$rule getName] eq "clock_2w2s"} {
+  if {$rule ne "NULL" && [$rule getName] in {clock_2w2s clock_trunk}} {
     $net setNonDefaultRule $narrow
     incr moved
   }

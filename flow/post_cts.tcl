@@ -290,20 +290,27 @@ if {![env_var_equals RECON_CTS_REPAIR 0]} {
   check_placement -verbose
 }
 
-# CLOCK WIRE RULE
-# Trunk and zone nets get double width and spacing on the clock layers. Leaf nets keep the default
-# rule, since they are short and reach the register pins on the lower layers.
+# CLOCK WIRE RULES
+# Trunk and zone nets get double width and spacing on M4 to M7 for global routing. Leaf nets keep the
+# default rule, since they are short and reach the register pins on the lower layers. On full-8 the
+# router put 92% of the trunk on M4 and M5, and the trunk nets on M4, without double spacing, had
+# 0.21 fF/um against 0.12 fF/um on double-spaced M6. grt.tcl decides the trunk's layers, and drt.tcl
+# gives both rules the layers' own width for detailed routing.
 set tech [ord::get_db_tech]
+set units [$tech getDbUnitsPerMicron]
 set widths {}
 set spacings {}
-foreach layer {M5 M6 M7} {
+foreach layer {M4 M5 M6 M7} {
   set tech_layer [$tech findLayer $layer]
-  lappend widths $layer [expr {2.0 * [$tech_layer getWidth] / [$tech getDbUnitsPerMicron]}]
-  lappend spacings $layer [expr {2.0 * [$tech_layer getSpacing] / [$tech getDbUnitsPerMicron]}]
+  lappend widths $layer [expr {2.0 * [$tech_layer getWidth] / $units}]
+  lappend spacings $layer [expr {2.0 * [$tech_layer getSpacing] / $units}]
 }
 create_ndr -name clock_2w2s -width $widths -spacing $spacings
-set rule [[ord::get_db_block] findNonDefaultRule clock_2w2s]
-set ruled 0
+create_ndr -name clock_trunk -width $widths -spacing $spacings
+set zone_rule [[ord::get_db_block] findNonDefaultRule clock_2w2s]
+set trunk_rule [[ord::get_db_block] findNonDefaultRule clock_trunk]
+set zone_ruled 0
+set trunk_ruled 0
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getSigType] ne "CLOCK"} {
     continue
@@ -315,14 +322,18 @@ foreach net [[ord::get_db_block] getNets] {
       break
     }
   }
+  set driver [$net getFirstOutput]
   if {$leaf} {
     $net setNonDefaultRule NULL
+  } elseif {$driver ne "NULL" && [regexp {_clk_(root|trunk_[0-9]+|rib_[0-9]+_[0-9]+|tap_[0-9]+_[0-9]+)$} [[$driver getInst] getName]]} {
+    $net setNonDefaultRule $trunk_rule
+    incr trunk_ruled
   } else {
-    $net setNonDefaultRule $rule
-    incr ruled
+    $net setNonDefaultRule $zone_rule
+    incr zone_ruled
   }
 }
-utl::info FLW 946 "clock rule clock_2w2s on $ruled trunk and zone nets"
+utl::info FLW 946 "clock rule clock_trunk on $trunk_ruled trunk nets, clock_2w2s on $zone_ruled zone nets"
 global_connect
 
 # REPORTS

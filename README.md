@@ -9,8 +9,7 @@ line buffers, two transpose memories and one column buffer.
 
 ![routed database of full-9 (release 1.0) by unit, with the nine SRAMs](runs/full-8.png)
 
-**Status: SIGNOFF PASS at level `recon`, release 1.0 (commit 3926b57, tag
-`v1.0`), with the clock tree's own targets open.** full-9 is the
+**Status: SIGNOFF PASS at level `recon`, release 1.0 (commit 3926b57), with the clock tree's own targets open.** full-9 is the
 clean-checkout `make signoff` of 3926b57 with an empty build folder. It
 rebuilt full-8's database exactly (the frozen netlist, the SLVT clock tree
 and the timing ECO), which meets setup and hold in both modes at every corner
@@ -135,7 +134,7 @@ its peak, so nothing else heavy should run beside it.
 
 ## Release 1.0
 
-Release 1.0 is commit 3926b57, tagged `v1.0`; its clean-checkout
+Release 1.0 is commit 3926b57 (the repository carries no tag); its clean-checkout
 `make signoff` (full-9) made the figures above. doc/release.rst lists what
 was run for it and what was not. In short:
 
@@ -157,8 +156,9 @@ See `signoff/pending` and `runs/full-9.rst`. In short:
   enters at the south-west corner and the east taps lie 230 to 330 um away;
 - setup after placement (-84 ps with ideal clocks, place-6) is worse than the
   plan's -44 ps; global route and the ECO close it;
-- a prepared RTL change that registers the deblocking engine's write
-  selects a cycle ahead (branch `enable-select`), not laid out;
+- an RTL change that would register the deblocking engine's write selects
+  a cycle ahead was prepared but not made, because the RTL is frozen and the
+  change would need an ECO of its own with its own sign-off;
 - DRC is judged on sampled windows only;
 - the fixed verdict match of `make signoff` has not yet run inside a full
   `make signoff`.
