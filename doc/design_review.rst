@@ -4,7 +4,8 @@ Design review of recon
 Each row is a fault in the plan, shown with a worked case, and what the
 design does about it. Rows R1 to R14 come from the design review of the
 architecture plan, rows S1 to S4 from a second review of the plan, and rows
-T1 to T10 from a review of the clock tree as planned for full-5. Runs in
+T1 to T10 from a review of the clock tree as planned for full-5, and rows T11
+to T20 from a review of the fourth tree as planned after run cts-7. Runs in
 code font are bench runs defined in the Test plan of recon. A check marked
 planned has no run or script defined yet.
 
@@ -289,3 +290,76 @@ planned has no run or script defined yet.
        keeps the in-zone figures, and cross-zone paths are judged by the
        sign-off run.
      - full-5 sign-off timing
+   * - T11
+     - The routed latest sink is budgeted at 340 ps with 10 ps of margin,
+       which is less than the 5% late derate if the budget is nominal.
+     - high
+     - The budget and every clock figure of the clock tree script, the
+       balance and runs cts-6 and cts-7 are late arrivals with the SDC's 1.05
+       derate, so the derate is inside the 340 ps. The plan must say so.
+     - ``make clock-tree`` on the routed full-10 (not yet run)
+   * - T12
+     - The skew budget leaves out the OCV between zones: 340 ps late against
+       285 ps early-derated is about 86 ps.
+     - high
+     - Open. The clock tree script judges skew as the spread of late arrivals
+       and prints the spread with early derate beside it. The balance window
+       and a routed rebalance are to be decided on full-10.
+     - full-10 routed skew, both definitions (not yet run)
+   * - T13
+     - No routed result supports the budget; the 17 ps routing addition comes
+       from one path, and M4 and M5 add resistance that spacing does not
+       offset.
+     - high
+     - Open. Run cts-7 splits full-8 by stage and tap. The new tree's routing
+       addition is measured by tap on full-10.
+     - ``make clock-paths`` on full-10's extraction (not yet run)
+   * - T14
+     - Zone sizes of 53 x 80 um do not fit the 267.84 x 133.38 um core in the
+       outline estimate, and the north-east zones hold only macros.
+     - medium
+     - The frozen core is 319.14 x 159.57 um, now stated in the plan, so 6 x
+       2 zones are 53.2 x 79.8 um. Zones without registers get no tap (ten
+       core_clk taps).
+     - full10 tree stage log (FLW-0943: 13 taps)
+   * - T15
+     - Clock, power and test sections count about 10,000 flops against
+       18,915.
+     - medium
+     - The plan now states that the frozen netlist's count supersedes the
+       first estimate. The figures in those sections are not yet restated.
+     - none yet
+   * - T16
+     - SRAM-input hold counts no OCV on the unshared clock path; two HB4
+       cells may not cover it.
+     - medium
+     - Open. Hold cells by class are reported by ``make hold-cells``.
+     - ``make hold-cells`` on full-10 (not yet run)
+   * - T17
+     - The tree is balanced at SS only, with LVT pads against an SLVT latest
+       path, so hold between zones at FF and in shift is not budgeted.
+     - medium
+     - Open. Hold is repaired at both corners; the drift is to be measured.
+     - FF hold by zone on full-10 (not yet run)
+   * - T18
+     - Delay pads above the unit gates toggle in idle and are not counted in
+       the idle estimate.
+     - medium
+     - The plan's Power section now names them. Their power is to be read
+       from the idle run.
+     - ``make power-ratio`` on full-10 (not yet run)
+   * - T19
+     - The layer rule swaps a global-route rule for a detailed-route rule,
+       and a rule that no routing cell can hold may block pin access.
+     - medium
+     - The 2 um trial rule stopped global route with GRT-0228 and was
+       dropped. The trunk is held to M6 and M7 by the clock layer range
+       instead, with zone nets routed as signals during global route.
+     - full10a global route, trunk layers (not yet finished)
+   * - T20
+     - The plan gives no latency for the neighbours to balance to and no
+       axi_clk rows in the Measured table.
+     - medium
+     - The integration notes give the latency by corner for release 1.0.
+       axi_clk rows are to be added with full-10.
+     - none yet
