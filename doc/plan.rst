@@ -458,6 +458,17 @@ balanced together, since they are edge-aligned.
 The budget is set on the tree stage's estimate, with the routing addition
 measured on full-8 and 10 ps of margin kept under the limit.
 
+Every clock figure in this plan and in the run records, the budget below
+included, is a late arrival at SS with the SDC's late derate of 1.05 on cells
+and nets. The derate is therefore inside the 340 ps, not on top of it.
+Insertion delay is the late arrival at the latest sink. Skew is the spread
+of late arrivals over all sinks, the SRAM clock pins included, which is the
+figure held against the 80 ps limit. The clock tree script prints beside it
+the spread from the earliest sink's early arrival (early derate 0.95) to the
+latest sink's late arrival. That wider figure is what a path between two
+zones can lose to on-chip variation, and it is the one that timing
+analysis uses; it is reported and not held to the 80 ps.
+
 =================== ======== =====================================
 Level               Budget   Notes
 =================== ======== =====================================
@@ -517,9 +528,10 @@ is about seven times that at TT. Both corners' figures are reported. At SS
 idle is 21.08% of full load on full-9, above the 15% limit, and 1080p60 is
 33.91%.
 
-* At least 90% of flops sit behind a clock gate. Of about 10,000 flops only
-  about 100 are ungated: the gate-enable flops, the reset synchronizers and
-  the port and AXI handshake flops.
+* At least 90% of flops sit behind a clock gate. The first estimate was about
+  10,000 flops with about 100 ungated. On full-8, 99.47% of 18,775 flops are
+  gated, so about 100 are ungated: the gate-enable flops, the reset
+  synchronizers and the port and AXI handshake flops.
 * The Vt plan is LVT for flops, clock pads, hold cells and most logic. The
   clock path from the ports to the leaf gate copies is SLVT (about 1,970
   cells), because in LVT it is 63 ps slower at SS. Elsewhere SLVT goes only
@@ -558,8 +570,10 @@ Test
 ----
 
 Scan uses mux-D flops in eight balanced chains, stitched in placement order
-and shifted at 100 MHz. About 10,000 flops, less the four synchronizer flops,
-make 1,250 a chain, 12.5 us a load. The clock gates take ``scan_en`` on their test enable, so every gate is
+and shifted at 100 MHz. The first estimate was about 10,000 flops, 1,250 a
+chain. The netlist of full-8 has 18,775 flops; less the four synchronizer
+flops they make chains of 2,346 and 2,347, 23.5 us a load. The clock gates
+take ``scan_en`` on their test enable, so every gate is
 open in shift. Stitching keeps each clock's flops together, and where a chain
 passes from ``core_clk`` to ``axi_clk`` flops it has a lockup latch. The reset
 synchronizers' four flops and the SRAMs stay off the chains. The scan ports

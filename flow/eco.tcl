@@ -9,6 +9,7 @@ set block [ord::get_db_block]
 utl::info FLW 953 "[plain_names] names given a plain slash"
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+source [file join $recon_flow trunk_layers.tcl]
 
 # SIGN-OFF PARASITICS
 # Each corner reads the sign-off command's own extraction, and the SDC is read again once the clocks

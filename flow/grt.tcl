@@ -5,29 +5,7 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # TRUNK LAYERS
-# The router assigns layers by via count, and the clock range holds every clock net that drives no
-# register. With MIN_CLK_ROUTING_LAYER above M4, zone nets are routed as signals during each global
-# route, so that the range holds the trunk alone.
-if {$::env(MIN_CLK_ROUTING_LAYER) ne "M4" && [info commands ::recon_global_route] eq ""} {
-  rename ::global_route ::recon_global_route
-  proc ::global_route {args} {
-    set zone_nets {}
-    foreach net [[ord::get_db_block] getNets] {
-      set rule [$net getNonDefaultRule]
-      if {[$net getSigType] eq "CLOCK" && $rule ne "NULL" && [$rule getName] eq "clock_2w2s"} {
-        $net setSigType SIGNAL
-        lappend zone_nets $net
-      }
-    }
-    set failed [catch {::recon_global_route {*}$args} message]
-    foreach net $zone_nets {
-      $net setSigType CLOCK
-    }
-    if {$failed} {
-      error $message
-    }
-  }
-}
+source [file join [file dirname [info script]] trunk_layers.tcl]
 
 # LAYER ADJUSTMENTS
 # full-1r left 40,429 violations after the first pass of detailed routing, most of them end-of-line

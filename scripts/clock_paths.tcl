@@ -202,6 +202,113 @@ if {[catch {
       [expr {[tcl::mathop::+ {*}$sorted] / $count}] [lindex $sorted end] [join $means {  }] [expr {double($levels) / $count}]]
   }
 
+  # ROUTED LAYERS BY DRIVER CLASS
+  # Every net driven by a clock cell of the tree, by the class of its driver. A routed net is read
+  # from its wire; a net with global-route guides only is read from the guides, each counted by
+  # its longer side (an overestimate by up to one routing cell a guide). A class with neither fails.
+  proc guide_layers {net lengths_name} {
+    upvar $lengths_name lengths
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set count 0
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      set layer [[$guide getLayer] getName]
+      set length [expr {max([$box dx], [$box dy]) / double($dbu)}]
+      set old [expr {[dict exists $lengths $layer] ? [dict get $lengths $layer] : 0.0}]
+      dict set lengths $layer [expr {$old + $length}]
+      incr count
+    }
+    return $count
+  }
+  proc wire_layers {net lengths_name} {
+    upvar $lengths_name lengths
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      return 0
+    }
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set layer ""
+    set last ""
+    while {1} {
+      set opcode [$decoder next]
+      if {$opcode == $odb::dbWireDecoder_END_DECODE} {
+        break
+      }
+      if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
+        set layer [[$decoder getLayer] getName]
+        set last ""
+      } elseif {$opcode in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+        set point [$decoder getPoint]
+        if {$last ne ""} {
+          set length [expr {(abs([lindex $point 0] - [lindex $last 0]) + abs([lindex $point 1] - [lindex $last 1])) / double($dbu)}]
+          set old [expr {[dict exists $lengths $layer] ? [dict get $lengths $layer] : 0.0}]
+          dict set lengths $layer [expr {$old + $length}]
+        }
+        set last $point
+      } elseif {$opcode in [list $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA]} {
+        set via [expr {$opcode == $odb::dbWireDecoder_VIA ? [$decoder getVia] : [$decoder getTechVia]}]
+        set top [[$via getTopLayer] getName]
+        set layer [expr {$layer eq $top ? [[$via getBottomLayer] getName] : $top}]
+      }
+    }
+    return 1
+  }
+  set by_class [dict create]
+  set sources [dict create]
+  set unread {}
+  foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set kind [stage_kind [$driver getInst]]
+    if {[string match other* $kind]} {
+      continue
+    }
+    set lengths [expr {[dict exists $by_class $kind] ? [dict get $by_class $kind] : [dict create]}]
+    if {[wire_layers $net lengths]} {
+      set source wire
+    } elseif {[guide_layers $net lengths] > 0} {
+      set source guides
+    } else {
+      lappend unread [$net getName]
+      continue
+    }
+    if {[dict exists $sources $kind] && [dict get $sources $kind] ne $source} {
+      set source mixed
+    }
+    dict set sources $kind $source
+    dict set by_class $kind $lengths
+  }
+  puts ""
+  if {[dict size $by_class] == 0} {
+    puts "routed layers: no clock net has a wire or guides (database before global route)"
+  } elseif {[llength $unread] > 0} {
+    error "[llength $unread] clock nets have neither wire nor guides while others have, such as [lindex $unread 0]"
+  }
+  puts [format "%-20s %-7s %9s %7s %7s %7s | %s" "driver class" source "total um" "M2-M3" "M4-M5" "M6-M7" "um by layer"]
+  foreach kind [lsort [dict keys $by_class]] {
+    set lengths [dict get $by_class $kind]
+    set total [tcl::mathop::+ 0.0 {*}[dict values $lengths]]
+    set share {}
+    foreach pair {{M2 M3} {M4 M5} {M6 M7}} {
+      set part 0.0
+      foreach layer $pair {
+        if {[dict exists $lengths $layer]} {
+          set part [expr {$part + [dict get $lengths $layer]}]
+        }
+      }
+      lappend share [format %.0f%% [expr {$total > 0 ? 100.0 * $part / $total : 0.0}]]
+    }
+    set text {}
+    foreach layer [lsort [dict keys $lengths]] {
+      lappend text [format "%s %.0f" $layer [dict get $lengths $layer]]
+    }
+    puts [format "%-20s %-7s %9.0f %7s %7s %7s | %s" $kind [dict get $sources $kind] $total {*}$share [join $text {, }]]
+  }
+
   # CHOSEN PATHS
   foreach choice [regexp -all -inline {\S+} $wanted] {
     if {[regexp {^([0-9]+_[0-9]+):(latest|earliest)$} $choice -> tap which]} {
