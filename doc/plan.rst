@@ -416,24 +416,24 @@ no stage to the columns beyond it, and a tap within 20 um of the spine hangs
 on it without a rib. A rib buffer drives the wire to a tap farther away. The
 far taps lie 230 to 330 um from the entry.
 
-Trunk nets (root, spine, ribs and taps) are kept on M6 (east-west) and M7
-(north-south), which have about 0.6 times the resistance per um of M4 and M5
-(12 against 20 ohm/um). The global router takes the cheapest layer in vias,
-and on full-8 it put 92% of the trunk and 93% of the zone nets on M4 and M5.
-Trunk nets therefore take a rule at global route whose M4 and M5 width no
-routing cell can hold, with double spacing on M6 and M7. Zone nets keep M4 to
-M7 with double spacing on M5 to M7. For detailed routing both rules take the
-layers' own width with double spacing, because the kit's width table on M6 and
-M7 allows 0.032 um or at least 0.160 um and M2 to M6 take rectangles only.
-Leaf nets reach the register pins on the lower layers.
+Trunk nets (root, spine, ribs and taps) and zone nets route on M4 to M7
+with a rule of double width and spacing at global route. For detailed
+routing the rule takes the layers' own width with double spacing, because
+the kit's width table on M6 and M7 allows 0.032 um or at least 0.160 um and
+M2 to M6 take rectangles only. Leaf nets keep the default rule and reach the
+register pins on the lower layers. The global router takes the cheapest
+layer in vias, so the trunk runs mostly on M4 and M5 (93% on full-10), which
+have about 1.6 times the resistance per um of M6 and M7 (20 against 12
+ohm/um). Double spacing holds their capacitance to about 0.12 fF/um, below
+M7's 0.147 fF/um without it. Holding the trunk alone to M6 and M7 by the
+clock layer range (``MIN_CLK_ROUTING_LAYER = M6``, with zone nets routed as
+signals) overflowed at global route on full-10's trial, as the same range
+for every non-leaf clock net had on full-6, so the range stays M4 to M7.
 
 The tree builder, the balance and the repairs estimate clock wires with M7's
-figures. That is right for the trunk on M6 and M7. Zone nets route mostly on
-M4 and M5, where the double spacing offsets the higher resistance: on full-8
-the zone levels of each tap came out within 4 ps of their estimate on average
-(run cts-7). The routed tree adds what the estimate leaves out, which on
-full-8 was 12 ps on the latest path below its tap (leaf wires on M2 and M3 and
-one long zone net on M4 and M5).
+figures. On full-10 that estimate came within 7.4 ps of the routed latest
+sink and 10.3 ps of the routed skew (run full-10). Full-8's 43 ps came from
+trunk nets on M4 without double spacing (run cts-7).
 
 Each unit gate (``recon_clock_gate``) gets a copy in every zone that holds its
 loads, placed beside the zone's tap, which drives it directly. Unit gates and
