@@ -295,25 +295,34 @@ planned has no run or script defined yet.
        which is less than the 5% late derate if the budget is nominal.
      - high
      - The budget and every clock figure of the clock tree script, the
-       balance and runs cts-6 and cts-7 are late arrivals with the SDC's 1.05
-       derate, so the derate is inside the 340 ps. The plan must say so.
-     - ``make clock-tree`` on the routed full-10 (not yet run)
+       balance and runs cts-6, cts-7 and full-10 are late arrivals with the
+       SDC's 1.05 derate, so the derate is inside the 340 ps. The plan's
+       Clock tree section now says so.
+     - ``make clock-tree`` on full-10's extraction before the ECO: core_clk
+       322.3 ps with the derate, 17.7 ps under the budget's 340 ps. The
+       figure on the sign-off extraction is in run full-10.
    * - T12
      - The skew budget leaves out the OCV between zones: 340 ps late against
        285 ps early-derated is about 86 ps.
      - high
-     - Open. The clock tree script judges skew as the spread of late arrivals
-       and prints the spread with early derate beside it. The balance window
-       and a routed rebalance are to be decided on full-10.
-     - full-10 routed skew, both definitions (not yet run)
+     - The plan now defines the 80 ps as the spread of late arrivals and
+       reports the spread from the earliest early arrival beside it. The
+       wider figure is left to timing analysis, which applies the derates on
+       every path between zones: full-10 meets setup and hold in both modes
+       at every corner on the sign-off command's extraction. No routed
+       rebalance was needed.
+     - full-10 before the ECO: 67.9 ps of late spread, 107.9 ps from the
+       earliest early arrival to the latest late one
    * - T13
      - No routed result supports the budget; the 17 ps routing addition comes
        from one path, and M4 and M5 add resistance that spacing does not
        offset.
      - high
-     - Open. Run cts-7 splits full-8 by stage and tap. The new tree's routing
-       addition is measured by tap on full-10.
-     - ``make clock-paths`` on full-10's extraction (not yet run)
+     - Run cts-7 splits full-8 by stage and tap. On full-10 routing added
+       7.4 ps to the latest sink against 17 ps budgeted; seven of ten taps
+       moved less than 4 ps in their mean, the three east taps 8 to 14 ps.
+     - ``make clock-paths`` on full-10's extraction before the ECO, tables in
+       run full-10
    * - T14
      - Zone sizes of 53 x 80 um do not fit the 267.84 x 133.38 um core in the
        outline estimate, and the north-east zones hold only macros.
@@ -327,39 +336,52 @@ planned has no run or script defined yet.
        18,915.
      - medium
      - The plan now states that the frozen netlist's count supersedes the
-       first estimate. The figures in those sections are not yet restated.
-     - none yet
+       first estimate, and its Power and Test sections restate the counts
+       from full-8 (18,775 flops, chains of 2,346 and 2,347). The Clock tree
+       section names no flop count.
+     - ``make gating-share`` (99.47% of 18,775 flops gated, full-8)
    * - T16
      - SRAM-input hold counts no OCV on the unshared clock path; two HB4
        cells may not cover it.
      - medium
-     - Open. Hold cells by class are reported by ``make hold-cells``.
-     - ``make hold-cells`` on full-10 (not yet run)
+     - Hold is repaired to 10 ps of margin at both corners in the tree stage
+       and global route, and the sign-off command's hold check at FF over the
+       SRAM inputs is met on full-10. The plan's estimate of one or two HB4
+       cells an input holds: 622 hold cells on 614 SRAM input pins.
+     - ``make hold-cells`` on full-10's final database: 622 on SRAM inputs,
+       1,111 on scan hops, 753 on functional paths
    * - T17
      - The tree is balanced at SS only, with LVT pads against an SLVT latest
        path, so hold between zones at FF and in shift is not budgeted.
      - medium
-     - Open. Hold is repaired at both corners; the drift is to be measured.
-     - FF hold by zone on full-10 (not yet run)
+     - Hold is repaired at both corners, and the sign-off command checks hold
+       at FF and SS in ``func`` and ``shift`` on the routed extraction. The
+       drift by zone at FF was not measured separately.
+     - sign-off hold of full-10 at FF in both modes (run full-10)
    * - T18
      - Delay pads above the unit gates toggle in idle and are not counted in
        the idle estimate.
      - medium
-     - The plan's Power section now names them. Their power is to be read
-       from the idle run.
-     - ``make power-ratio`` on full-10 (not yet run)
+     - The plan's Power section now names them. The idle run counts them in
+       its clock class (1.387 mW at TT, with every clock cell); they were not
+       split out.
+     - ``make power-ratio`` on full-10: idle 7.85% of full load at TT
    * - T19
      - The layer rule swaps a global-route rule for a detailed-route rule,
        and a rule that no routing cell can hold may block pin access.
      - medium
      - The 2 um trial rule stopped global route with GRT-0228 and was
-       dropped. The trunk is held to M6 and M7 by the clock layer range
-       instead, with zone nets routed as signals during global route.
-     - full10a global route, trunk layers (not yet finished)
+       dropped. Holding the trunk to M6 and M7 by the clock layer range, with
+       zone nets routed as signals, overflowed on full-10's trial, so the
+       trunk keeps M4 to M7 with double width and spacing at global route and
+       double spacing at detailed route. Pin access passed and detailed route
+       ended with no marker.
+     - full-10 global and detailed route
    * - T20
      - The plan gives no latency for the neighbours to balance to and no
        axi_clk rows in the Measured table.
      - medium
-     - The integration notes give the latency by corner for release 1.0.
-       axi_clk rows are to be added with full-10.
-     - none yet
+     - The integration notes give the latency by corner of release 1.0, and
+       run full-10 that of the fourth tree. The plan's Measured table now
+       has axi_clk rows.
+     - ``make clock-tree`` on full-10

@@ -456,7 +456,9 @@ and a wide branch leaves the rest to the branches below it. Both clocks are
 balanced together, since they are edge-aligned.
 
 The budget is set on the tree stage's estimate, with the routing addition
-measured on full-8 and 10 ps of margin kept under the limit.
+measured on full-8 and 10 ps of margin kept under the limit. On full-10 the
+tree stage gave 314.9 ps, routing added 7.4 ps, and the routed latest sink
+was 322.3 ps before the timing ECO and 322.4 ps at sign-off.
 
 Every clock figure in this plan and in the run records, the budget below
 included, is a late arrival at SS with the SDC's late derate of 1.05 on cells
@@ -630,6 +632,11 @@ Placed cells                      116,656       111,079 + 5,577  113,744        
 Core utilization after placement  54% start     53.7%            55.6%             full-8
 Insertion delay, core_clk         350 ps        330 ps           380.3 ps          full-8, own script
 Skew, all sinks, core_clk         80 ps         40 ps            98.6 ps           full-8, own script
+Insertion delay, core_clk, tree 4 350 ps        340 ps           322.4 ps          full-10, own script
+Skew, all sinks, core_clk, tree 4 80 ps         40 ps            67.9 ps           full-10, own script
+Insertion delay, axi_clk, tree 4  350 ps        —                296.0 ps          full-10, own script
+Skew, all sinks, axi_clk, tree 4  80 ps         —                23.1 ps           full-10, own script
+Port registers about the mean     44 ps         —                -17.1 to +21.5 ps full-10, core_clk
 Setup WNS, func, SS, placed       -44 ps        —                -202 ps           place-5, ideal clocks
 Hold WNS, func, FF and SS         0 or better   —                +2.9 ps           cts-4, placement wires
 Setup WNS, func, SS, global route 0             —                +14.0 ps          full-8, route estimate

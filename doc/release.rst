@@ -53,3 +53,19 @@ Later commits on main change documents and records, add
 a Liberty view, and fix the verdict match of ``make signoff``. None of them
 changes the RTL, the constraints, the layout stages or the sign-off
 configuration.
+
+Release 1.1: not yet cut
+------------------------
+
+Release 1.1 is to carry the fourth clock tree. Its candidate database is
+run full-10 (runs/full-10.rst), built from the RTL with an empty build folder
+by the stages of ``make signoff`` run one by one. On the sign-off command's
+SS extraction the clock tree script gives core_clk 322.4 ps of insertion and
+67.9 ps of skew, and axi_clk 296.0 ps and 23.1 ps, within the
+specification's 350 ps and 80 ps, and every own check passes. The sign-off
+command gave ``SIGNOFF FAIL recon: 27 passed; failed: electrical``, on one
+data pin 4 ps over the 320 ps slew limit at SS. Until that is fixed and a
+clean-checkout ``make signoff`` gives SIGNOFF PASS, release 1.0 stands.
+
+Not run for release 1.1: the fix of the slew pin, a clean-checkout ``make
+signoff`` at 12 threads, ``make regress`` and ``make formal``.

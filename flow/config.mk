@@ -101,7 +101,10 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 # Non-leaf clock nets stay off M2 and M3, which pin access crowds; leaf nets and signals use M2 to M7.
 # With M6 as the lowest clock layer, global route of full-6 overflowed at every non-leaf clock net
-# after 100 extra iterations; with M4 it had no overflow. M8 and M9 carry only the supply.
+# after 100 extra iterations; with M4 it had no overflow. Holding the trunk alone to M6 and M7
+# (MIN_CLK_ROUTING_LAYER=M6, flow/trunk_layers.tcl) overflowed too on full-10's trial, so the clock
+# range stays M4 to M7, where double spacing keeps the trunk near M7's estimate. M8 and M9 carry
+# only the supply.
 export MIN_CLK_ROUTING_LAYER = M4
 export PRE_GLOBAL_ROUTE_TCL = $(RECON_FLOW)/grt.tcl
 # Global-route repair sets RECON_GRT_REPAIR = 0 on the command line to skip (SKIP_INCREMENTAL_REPAIR).

@@ -18,10 +18,24 @@ DRC on the sampled windows, LVS and IR drop, and the sign-off command in that
 run gave `SIGNOFF PASS recon: 28 passed`. The clock tree misses both of its
 own limits: the clock tree script on the sign-off extraction (SS with the
 SDC's late derate, all sinks with the SRAM clock pins) gives core_clk
-380.3 ps of insertion and 98.6 ps of skew, a pending row after three trees.
+380.3 ps of insertion and 98.6 ps of skew, after three trees; the fourth
+tree below meets both on full-10, which is not yet signed off.
 The run's step summary failed on that row and on a verdict match of the
 script that took the command's PASS line for a failure (fixed after the
 release, see below).
+
+**Fourth clock tree (full-10, on main after 1a41424): clock targets met, not yet signed off.**
+full-10 built the block from the RTL with an empty build folder, stage by
+stage, with the fourth clock tree (a spine with evenly spaced repeaters and
+6 x 2 zones). On the sign-off command's SS extraction the clock tree script
+gives core_clk 322.4 ps of insertion and 67.9 ps of skew, and axi_clk
+296.0 ps and 23.1 ps, within 350 ps and 80 ps, with the port registers
+within -17.1 and +21.5 ps of the mean. Every own check passed. The sign-off
+command gave `SIGNOFF FAIL recon: 27 passed; failed: electrical`: one data
+pin is 4 ps over the 320 ps slew limit at SS (pending row
+`recon:electrical:slew/*/SS`), so full-10 is not signed off and release 1.0
+stands. Setup is +3.8 ps at SS and hold +0.7 ps at FF. Record:
+`runs/full-10.rst`, with the layout picture `runs/full-10.png`.
 
 ## Targets and results
 
@@ -149,16 +163,22 @@ was run for it and what was not. In short:
 
 ## What is open
 
-See `signoff/pending` and `runs/full-9.rst`. In short:
+See `signoff/pending` and `runs/full-10.rst`. In short:
 
-- core_clk insertion 380.3 ps against 350 ps and skew 98.6 ps against 80 ps
-  on the routed full-9 (three trees tried, row `clock_tree`); the clock
-  enters at the south-west corner and the east taps lie 230 to 330 um away;
+- full-10 misses one data slew pin at SS (324 ps against 320 ps); a
+  threshold swap of its RVT INVx1 driver on the routed database is the
+  planned fix, not yet made, and the full-10 database is not signed off;
+- release 1.1 needs a clean-checkout `make signoff` of the flow with the
+  fourth tree and that fix; full-10 ran the same stages one by one, with
+  global route at 7 threads where `make signoff NUM_CORES=12` runs it at 12;
+- the clock targets are met on full-10 only; release 1.0's database keeps
+  core_clk 380.3 ps of insertion and 98.6 ps of skew;
 - setup after placement (-84 ps with ideal clocks, place-6) is worse than the
   plan's -44 ps; global route and the ECO close it;
 - an RTL change that would register the deblocking engine's write selects
   a cycle ahead was prepared but not made, because the RTL is frozen and the
   change would need an ECO of its own with its own sign-off;
 - DRC is judged on sampled windows only;
-- the fixed verdict match of `make signoff` has not yet run inside a full
-  `make signoff`.
+- the fixed verdict match of `make signoff` ran inside `make signoff
+  LAYOUT=0` on full-10 and read its FAIL line as a failure; it has not yet
+  seen a PASS line inside a full `make signoff`.
