@@ -22,7 +22,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(VARIANT) \
 	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)' TECH_LEF=$(TECH_LEF)
 
-.PHONY: synth floorplan place cts route finish stage-cts stage-grt stage-grt-hold stage-drt stage-extract stage-eco stage-finish stage-gds ci ci-flow early check-floorplan image clean-flow cases model-check
+.PHONY: synth floorplan place cts route finish stage-cts stage-grt stage-grt-hold stage-drt stage-extract stage-eco stage-slew stage-finish stage-gds ci ci-flow early check-floorplan image clean-flow cases model-check
 .PHONY: placed-cells gating-share clock-tree clock-paths four-state power-ratio scan-sim stage-timing views views-readback liberty-ports hold-cells signoff
 .PHONY: regress formal
 
@@ -83,6 +83,9 @@ ECO_SLEW_MARGIN ?= 10
 # ps at the slow corner, where full-7's clock pins were 4 to 10% over TT, against 60 ps at TT (flow/clock_split.tcl)
 ECO_CLOCK_SPLIT_SLEW ?= 60
 
+# percent of the slew limit that flow/slew_swap.tcl keeps free at the slow corner on the ECO's own routes
+SLEW_SWAP_MARGIN ?= 3
+
 stage-extract:
 	EXTRACT_DB=$(FLOW_WORK)/results/asap7/recon/$(ECO_FROM)/5_route.odb EXTRACT_SPEF=$(abspath $(ECO_PARASITICS))/SS.spef \
 	  FLOW_HOME=$(FLOW_HOME) openroad -no_init -exit -threads $(NUM_CORES) flow/extract.tcl
@@ -102,7 +105,15 @@ stage-eco: $(TECH_LEF)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	  ECO_SPEF_SLOW=$(abspath $(ECO_PARASITICS))/SS.spef ECO_SPEF_FAST=$(abspath $(ECO_PARASITICS))/FF.spef \
 	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-	  ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CLOCK_SPLIT_SLEW=$(ECO_CLOCK_SPLIT_SLEW)
+	  ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CLOCK_SPLIT_SLEW=$(ECO_CLOCK_SPLIT_SLEW) SLEW_SWAP_MARGIN=$(SLEW_SWAP_MARGIN)
+	test -s $(RESULTS)/5_route.odb
+
+# The slew pass of flow/slew_swap.tcl alone, on the routed database of an ECO variant that was written
+# before the pass was part of flow/eco.tcl. The database as the ECO wrote it stays as
+# 5_route_preslew.odb, and the pass always starts from it.
+stage-slew: $(TECH_LEF)
+	test -s $(RESULTS)/5_route_preslew.odb || cp $(RESULTS)/5_route.odb $(RESULTS)/5_route_preslew.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/slew_stage.tcl RUN_LOG_NAME_STEM=5_5_slew SLEW_SWAP_MARGIN=$(SLEW_SWAP_MARGIN)
 	test -s $(RESULTS)/5_route.odb
 
 clean-flow:

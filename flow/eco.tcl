@@ -224,6 +224,11 @@ while {[catch {detailed_route -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATI
 }
 check_antennas
 
+# SLEW ON THE ECO'S OWN ROUTES
+# The repair above judged slew on the extraction made before this route (flow/slew_swap.tcl).
+source [file join $recon_flow slew_swap.tcl]
+slew_swap_run $::env(RESULTS_DIR)/5_4_eco_slew.spef
+
 # FILL AND SUPPLY
 filler_placement $::env(FILL_CELLS)
 check_placement
