@@ -6,10 +6,11 @@
 # is extracted the way the sign-off run extracts it (flow/extract.tcl), and the driver of every pin
 # within SLEW_SWAP_MARGIN percent of its slew limit at the slow corner is swapped to the next faster
 # threshold flavour of the same cell (R to L, L to SL). The flavours share their footprint and pin
-# shapes, so the routes stay as they are. Clock nets are left alone: their slew has its own limit and
+# shapes, so the routes stay as they are, and one extraction serves every round. Clock nets are left alone: their slew has its own limit and
 # its own repair (flow/clock_split.tcl). Swaps go on for at most three rounds; a pin that still lies
 # within the margin, or whose driver has no faster flavour, is listed with a warning and left to the
-# sign-off run, which judges it.
+# sign-off run, which judges it. The routes of the database are not touched: the extraction runs on a
+# copy in a separate OpenROAD run.
 #
 # Sourced at the end of flow/eco.tcl, after the detailed route, and by flow/slew_stage.tcl on a
 # database that the ECO has already written. It expects the design loaded, the SDC read with
@@ -24,26 +25,28 @@ proc slew_swap_faster {master_name} {
   return ""
 }
 
-# Extracts the routed database as flow/extract.tcl does, and reads the result on both corners (the
-# kit's rules have one corner). The via resistances are restored afterwards, so the database that is
-# written keeps the platform's values.
+set ::slew_swap_dir [file dirname [file normalize [info script]]]
+
+# Extracts the routed database with flow/extract.tcl in an OpenROAD run of its own, and reads the
+# result on both corners (the kit's rules have one corner). extract_parasitics drops the patches that
+# the detailed router adds to wires, so it must never run in the session that writes the database:
+# the session writes a copy, the other run extracts that, and the copy is deleted. (Run in this
+# session, the pass left full-10's database with 30,259 M2 minimum-area and 6,431 M3 corner-spacing
+# markers in the sign-off run.)
 proc slew_swap_extract {spef} {
-  set tech [ord::get_db_tech]
-  set saved {}
-  foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
-    set one [$tech findLayer $layer]
-    lappend saved $one [$one getResistance]
-    $one setResistance $ohms
+  set copy [file rootname $spef]_copy.odb
+  file delete -force $spef
+  write_db $copy
+  set threads [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 4}]
+  set log [file rootname $spef]_extract.log
+  if {[catch {exec env EXTRACT_DB=$copy EXTRACT_SPEF=$spef FLOW_HOME=$::env(FLOW_HOME) \
+      openroad -no_init -exit -threads $threads [file join $::slew_swap_dir extract.tcl] >& $log} message]} {
+    error "slew_swap: the extraction run failed ($message), see $log"
   }
-  if {![info exists ::slew_swap_corner_defined]} {
-    define_process_corner -ext_model_index 0 X
-    set ::slew_swap_corner_defined 1
+  file delete $copy
+  if {![file exists $spef]} {
+    error "slew_swap: the extraction run wrote no $spef, see $log"
   }
-  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-  foreach {one ohms} $saved {
-    $one setResistance $ohms
-  }
-  write_spef_flat $spef
   read_spef_flat $spef -corner slow
   read_spef_flat $spef -corner fast
   require_annotation
@@ -86,8 +89,10 @@ proc slew_swap_run {spef} {
   set margin_pct [expr {[info exists ::env(SLEW_SWAP_MARGIN)] ? $::env(SLEW_SWAP_MARGIN) : 3}]
   set swapped 0
   set left {}
+  # A threshold swap changes no wire, so one extraction serves every round: the timer takes the new
+  # cell's pin capacitance and drive from Liberty.
+  slew_swap_extract $spef
   for {set round 1} {$round <= 3} {incr round} {
-    slew_swap_extract $spef
     set pins [slew_swap_pins $margin_pct 200]
     utl::info FLW 970 "slew round $round: [llength $pins] pins within $margin_pct% of the slew limit at the slow corner"
     if {[llength $pins] == 0} {
@@ -148,8 +153,7 @@ proc slew_swap_run {spef} {
     }
   }
   if {$round > 3} {
-    # The last round's swaps are judged on a fresh extraction.
-    slew_swap_extract $spef
+    # The last round's swaps are judged again.
     set left {}
     foreach entry [slew_swap_pins $margin_pct 200] {
       lappend left [join $entry " "]
