@@ -212,23 +212,34 @@ planned has no run or script defined yet.
        frozen outline the north-east tap lies about 400 um away, so the
        trunk alone needs about 200 ps and the stack comes to about 375 ps.
      - high
-     - Open. The SLVT clock path and a BUFx12f trunk every 140 um (cts-6)
+     - Closed by run full-11. The SLVT clock path and a BUFx12f trunk every 140 um (cts-6)
        put the latest sink at 337.7 ps at the tree stage, but routed and
        extracted the same tree reaches 374.9 ps (full-7) and 380.3 ps
        (full-8) at SS over all sinks with the SDC's derate, as the finding
        foresaw. The 344.8 ps once given here was the sign-off command's
        register pins without derate. The clock entry stays at the
-       south-west corner; the miss is a pending row.
+       south-west corner. The fourth tree closes it (a spine with evenly
+       spaced repeaters, ribs, 6 x 2 zones, double-spaced trunk): 322.4 ps
+       at the latest sink and 67.9 ps of skew on the sign-off extraction of
+       full-11 (release 1.1), with the same derate and sinks.
      - ``make clock-tree`` on the tree snapshot (run cts-6) and on the
-       sign-off extraction of full-7 and full-8
+       sign-off extraction of full-7, full-8, full-10 and full-11
    * - T2
      - Clock wires are estimated with M7's figures, but leaf nets run on M2
        and M3 behind via stacks, so the tree is built on delays that are too
        low and routing adds skew.
      - medium
      - Leaf nets are short (at most 40 um clusters). The estimate is compared
-       with the extracted arrivals of the routed run.
-     - full-5 tree stage against the sign-off extraction (run full-5)
+       with the extracted arrivals of the routed run. Run cts-7 found full-8's
+       routed tree 45 ps later than its tree stage, 31 ps of it in the trunk
+       routed on M4 and M5; the fourth tree estimates with the layers it
+       routes on and gives its trunk double spacing. On full-10 and full-11
+       routing added 7.5 ps to the latest sink (314.9 to 322.4 ps) and
+       10.3 ps to the skew (57.6 to 67.9 ps), within the 350 ps and 80 ps
+       limits. Closed by run full-11.
+     - full-5 tree stage against the sign-off extraction (run full-5); cts-7
+       on full-8; full-10 and full-11 tree stage against the sign-off
+       extraction (``make clock-tree``, ``make clock-paths``)
    * - T3
      - Early branches are lifted only to the bottom of the window, 40 ps
        below the latest sink, so port registers can end up far from the

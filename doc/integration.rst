@@ -6,17 +6,16 @@ between the entropy and prediction partition on its west side and the frame
 writeback engine on its east side, and runs at 1.125 GHz. Its port behaviour
 is specified in the Interface of recon, and its budgets in the Plan of recon.
 
-The figures here belong to release 1.0 (commit 3926b57),
-whose clean-checkout ``make signoff`` (full-9) rebuilt exactly the database
-of full-8 (commit 29ee7cf, routed database ``base_eco``): the same netlists,
-routed databases and GDS records. The power, the views, the Liberty table and
-the sign-off figures come from full-9's own run. The clock latency by corner
-and the port slack were measured on full-8 with the sign-off command's own
-extraction and were not measured again. Where a figure comes from an earlier
+The figures here belong to release 1.1 (commit 5d0829b), whose
+clean-checkout ``make signoff`` (run full-11) built the routed database
+``base_eco``. The power, the views, the Liberty table and the sign-off
+figures come from full-11's own run, and the clock latency by corner and the
+port slack from ``scripts/clock_latency.sh`` on its final database with the
+sign-off command's own extraction. Where a figure comes from an earlier
 layout, the text names it. The database meets setup and hold in both modes
-at every corner, and the sign-off command gave SIGNOFF PASS on it; its clock
-tree misses the specification's insertion delay and skew (below). The outline, the pin sides and the supply
-straps are fixed by the flow.
+at every corner, the clock tree meets the specification's insertion delay
+and skew on both clocks, and the sign-off command gave SIGNOFF PASS on it.
+The outline, the pin sides and the supply straps are fixed by the flow.
 
 Outline and pins
 ----------------
@@ -82,22 +81,24 @@ a port. The last column is the early mean (0.95 derate). ``core_clk`` has
 Clock    Corner Mean     Range, all      Mean, port     Range, port    Mean,
                 (ps)     sinks (ps)      registers (ps) registers (ps) early (ps)
 ======== ====== ======== =============== ============== ============== ==========
-core_clk SS     324.1    281.7 to 380.3  327.6          302.2 to 338.4 272.8
-core_clk TT     254.9    219.7 to 312.9  253.0          231.2 to 263.2 215.5
-core_clk FF     218.8    183.0 to 280.7  211.8          192.8 to 223.5 185.5
-axi_clk  SS     319.3    300.9 to 325.2  321.1          315.0 to 325.2 275.3
-axi_clk  TT     256.2    236.2 to 261.1  257.8          253.4 to 261.1 221.8
-axi_clk  FF     222.5    199.2 to 226.9  223.9          220.5 to 226.9 193.3
+core_clk SS     292.4    254.5 to 322.4  301.0          275.3 to 313.9 244.3
+core_clk TT     231.6    197.6 to 261.6  232.9          210.6 to 244.5 194.5
+core_clk FF     199.9    162.3 to 232.1  194.7          173.6 to 205.8 168.5
+axi_clk  SS     290.2    272.9 to 296.0  292.1          286.1 to 295.9 250.4
+axi_clk  TT     230.3    213.7 to 234.9  231.8          227.5 to 234.9 199.5
+axi_clk  FF     196.9    179.5 to 201.0  198.3          195.0 to 201.0 171.2
 ======== ====== ======== =============== ============== ============== ==========
 
-These were measured on the full-8 database with the sign-off command's SS
+These were measured on the full-11 database with the sign-off command's SS
 extraction (``6_final.odb``, functional SDC, one OpenROAD run a corner) by
 ``scripts/clock_latency.sh SS TT FF``; the kit's extraction rules have one
 corner, so every corner reads the same parasitics. The SS maxima are the
 routed figures of ``make clock-tree`` on the same reading: ``core_clk``
-misses the specification's 350 ps insertion delay (380.3 ps, latest at the
-far east tap) and 80 ps skew (98.6 ps), and ``axi_clk`` is within both
-(325.2 ps, 24.3 ps). The latest SRAM clock pin is at 364.6 ps at SS.
+reaches 322.4 ps at its latest sink with 67.9 ps of skew, and ``axi_clk``
+296.0 ps with 23.1 ps, within the specification's 350 ps and 80 ps. The
+latest SRAM clock pin is at 312.6 ps at SS. Release 1.0's tree reached
+380.3 ps and 98.6 ps on ``core_clk``; an SoC balanced to release 1.0 must
+take the new latencies.
 
 Port timing
 -----------
@@ -106,25 +107,26 @@ Every input port drives a register, or the enable of its interface's
 registers, and every output comes from a register. The only logic on a port
 path is the reset qualification of ready and valid. The table gives the
 plan's budgets, counted from the mean clock arrival, and the worst slack that
-we measured against them on the full-8 database with the same command as the
+we measured against them on the full-11 database with the same command as the
 clock latency, setup at SS and hold at FF.
 
 ============================== ========= ======================== ======== =======
 Ports                          Clock     External budget          Setup SS Hold FF
 ============================== ========= ======================== ======== =======
-coef_*, blk_* in               core_clk  arrive 355 ps after      166.2 ps 15.3 ps
-pred_*, rec_ready in           core_clk  arrive 445 ps after      44.2 ps  19.2 ps
-out_ready in                   core_clk  arrive 355 ps after      29.9 ps  41.7 ps
-s_axi_* in                     axi_clk   arrive 800 ps after      574.4 ps 9.1 ps
-coef_ready, blk_ready out      core_clk  valid 400 ps before next 255.9 ps 59.6 ps
-pred_ready, rec_* out          core_clk  valid 400 ps before next 241.6 ps 37.3 ps
-out_* out                      core_clk  valid 400 ps before next 77.3 ps  65.9 ps
-s_axi_* out                    axi_clk   valid 800 ps before next 709.7 ps 40.3 ps
+coef_*, blk_* in               core_clk  arrive 355 ps after      178.9 ps 19.5 ps
+pred_*, rec_ready in           core_clk  arrive 445 ps after      50.1 ps  24.8 ps
+out_ready in                   core_clk  arrive 355 ps after      140.9 ps 14.1 ps
+s_axi_* in                     axi_clk   arrive 800 ps after      586.1 ps 9.9 ps
+coef_ready, blk_ready out      core_clk  valid 400 ps before next 242.0 ps 67.3 ps
+pred_ready, rec_* out          core_clk  valid 400 ps before next 228.1 ps 34.2 ps
+out_* out                      core_clk  valid 400 ps before next 60.4 ps  57.2 ps
+s_axi_* out                    axi_clk   valid 800 ps before next 711.5 ps 40.5 ps
 ============================== ========= ======================== ======== =======
 
-Every port path meets its budget. The tightest setup is ``out_ready`` into
-the enable of a clock gate of the output port, then ``rec_ready`` into the
-return port's gate, and the outputs are limited by the reset qualification.
+Every port path meets its budget. The tightest setup is ``rec_ready`` into
+the return port's clock gate (50.1 ps), then ``out_valid``, whose path
+starts at the reset synchronizer (60.4 ps): the outputs are limited by the
+reset qualification.
 In ``func`` the scan ports take the ``coef_*`` budgets, and in ``shift``
 every port has 3 ns against the 10 ns scan clock. Inputs are characterized with a BUFx4 (LVT) driver and outputs with a 5 fF
 load.
@@ -133,7 +135,7 @@ The Liberty views (``recon_ss.lib``, ``recon_tt.lib``, ``recon_ff.lib``) give
 each port's timing at the port, counted from the clock at our clock pin, so
 our insertion delay is inside every arc. A negative setup means that data may
 arrive after the edge at the pin. The worst port of each interface at SS
-(clock to output at 5 fF) in the Liberty of full-9 is below, as
+(clock to output at 5 fF) in the Liberty of full-11 is below, as
 ``make liberty-ports`` prints it:
 
 .. generated by scripts/liberty_ports.py from recon_ss.lib at 5 fF
@@ -141,12 +143,12 @@ arrive after the edge at the pin. The worst port of each interface at SS
 ========= ================ ========== =============== ========= =====================
 Interface Worst setup port Setup (ps) Worst hold port Hold (ps) Clock to out (ps)
 ========= ================ ========== =============== ========= =====================
-coef_*    coef_valid       -10.1      coef_data[13]   196.7     509.0 (coef_ready)
-blk_*     blk_data[19]     -22.5      blk_valid       194.8     506.2 (blk_ready)
-pred_*    pred_valid       -31.5      pred_valid      197.7     517.2 (pred_ready)
-rec_*     rec_ready        26.0       rec_ready       164.7     521.7 (rec_valid)
-out_*     out_ready        124.1      out_ready       102.6     680.8 (out_valid)
-s_axi_*   s_axi_bready     31.1       s_axi_wstrb[1]  197.5     537.1 (s_axi_arready)
+coef_*    coef_valid       16.1       coef_valid      170.5     491.0 (coef_ready)
+blk_*     blk_data[19]     -13.9      blk_valid       174.1     487.5 (blk_ready)
+pred_*    pred_valid       -24.8      pred_valid      187.7     499.7 (pred_ready)
+rec_*     rec_ready        54.3       rec_ready       134.4     503.7 (rec_valid)
+out_*     out_ready        52.8       out_ready       143.6     665.9 (out_valid)
+s_axi_*   s_axi_bready     50.4       s_axi_wdata[10] 174.1     507.4 (s_axi_arready)
 ========= ================ ========== =============== ========= =====================
 
 The hold figures are large because our tree is inside them. They are met when
@@ -224,7 +226,7 @@ Power and supply
 
 The table gives the power of each case on the routed netlist with its
 parasitics, from the bench's ``workload``, ``idle`` and ``partial`` (1080p60)
-runs (full-9, ``make power-ratio`` in its ``make signoff``). The SRAMs are
+runs (full-11, ``make power-ratio`` in its ``make signoff``). The SRAMs are
 left out of the measured figures, and their column is an estimate of 2 mW a
 macro at full load scaled by chip-enable time, from a typical-only model.
 Share is the cells' power against full load at the same corner. All other
@@ -233,12 +235,12 @@ figures are in mW.
 ========= ====== ===== ========= ===== ======= ===== ========= =====
 Case      Corner Clock Registers Logic Leakage Cells Share     SRAM
 ========= ====== ===== ========= ===== ======= ===== ========= =====
-Full load TT     16.43 5.06      5.16  0.49    27.13 100%      18.00
-Full load SS     14.59 4.14      4.33  3.26    26.31 100%      18.00
-Idle      TT     1.41  0.12      0.00  0.62    2.15  7.92%     0
-Idle      SS     1.25  0.10      0.00  4.20    5.55  21.08%    0
-1080p60   TT     4.21  1.00      0.94  0.53    6.68  24.61%    2.57
-1080p60   SS     3.75  0.82      0.78  3.57    8.92  33.91%    2.57
+Full load TT     16.46 5.06      5.16  0.49    27.16 100%      18.00
+Full load SS     14.60 4.14      4.33  3.27    26.34 100%      18.00
+Idle      TT     1.39  0.12      0.00  0.63    2.13  7.85%     0
+Idle      SS     1.23  0.10      0.00  4.21    5.54  21.04%    0
+1080p60   TT     4.21  1.00      0.94  0.53    6.67  24.58%    2.57
+1080p60   SS     3.75  0.82      0.78  3.58    8.93  33.89%    2.57
 ========= ====== ===== ========= ===== ======= ===== ========= =====
 
 The 1080p60 window is three CTU periods of the stream: a 1920 x 1080 frame
@@ -259,13 +261,13 @@ M2 rails. The M9 obstruction of the LEF covers the straps, so the SoC must
 join them end-on at the north and south edges, with its own M9 straps of the
 same width on the same x positions.
 
-The sign-off IR check of full-8 (static, with the SRAMs as their Liberty
+The sign-off IR check of full-11 (static, with the SRAMs as their Liberty
 states them, ideal supplies at the 15 M9 pin shapes of each net) found the
-worst drop at the column SRAM, 11.2 mV (1.60%) on VDD and 9.7 mV (1.39%) on
-VSS. The sign-off run put the whole block at 73.3 mW for that check, 46.1 mW
-of it in the SRAM models. Of the 3% a rail that the specification allows,
-the block takes 1.60% on VDD and 1.39% on VSS, and the rest is left to the
-SoC grid up to our pins.
+worst drop on VDD at the column SRAM, 11.2 mV (1.60%), and on VSS at a clock
+buffer of the transpose memory, 10.5 mV (1.51%). The sign-off run put the
+whole block at 73.3 mW for that check, 46.1 mW of it in the SRAM models. Of
+the 3% a rail that the specification allows, the block takes 1.60% on VDD
+and 1.51% on VSS, and the rest is left to the SoC grid up to our pins.
 
 Scan and modes
 --------------
@@ -287,7 +289,7 @@ The chains hold 18,775 scan flops from ``scan_in[i]`` to ``scan_out[i]``. A
 chain of odd length arrives inverted, because the scan flop shifts its
 inverted input to QN. A load takes 2,347 cycles (23.5 us at 100 MHz). The
 SRAMs are not on the chains. The shift simulation passes all eight chains on
-the routed netlist of full-9 (``make scan-sim``, 4,710 shift cycles).
+the routed netlist of full-11 (``make scan-sim``, 4,710 shift cycles).
 
 The flow stitches the chains in placement order and again after the clock
 tree, so that the flops of one clock net follow each other. Chain ends,
@@ -303,8 +305,8 @@ What was not checked or rests on an estimate
   estimate.
 * The SRAMs are the kit's abstract macros, so nothing inside them is checked
   by DRC or LVS.
-* DRC ran on 113 of the die's 561 windows of full-8 and found no marker in
-  them. The other windows are unchecked, and 55,425 markers of 18 rules that
+* DRC ran on 113 of the die's 561 windows of full-11 and found no marker in
+  them. The other windows are unchecked, and 55,215 markers of 18 rules that
   the kit's stock blocks break too are not judged by the sign-off command.
 * The platform's extraction rules hold one corner, so ``recon_ss.spef`` and
   ``recon_ff.spef`` are the same extraction. Every corner's figures here rest
@@ -313,14 +315,11 @@ What was not checked or rests on an estimate
   and FF only.
 * The power ratios are judged at TT on short windows of the bench (the
   1080p60 window is three CTU periods, not a frame).
-* The clock tree misses the specification: ``core_clk`` reaches 380.3 ps of
-  insertion delay and 98.6 ps of skew at SS against 350 ps and 80 ps. Setup
-  and hold are met at every corner in both modes (setup +9.2 ps at SS, hold
-  +4.2 ps at FF) with that tree.
-* The ``rtl`` check of full-8 proves the netlist against the RTL except 119
-  of 58,135 compare points, which rest on 20,000 random cycles, and compares
-  with ``scan_en`` at 0 only. In the ``make signoff`` run it was killed for
-  memory; it passed in the second run of the sign-off command on the same
-  database, which gave SIGNOFF PASS.
+* Setup and hold margins are thin: +3.8 ps setup at SS and +0.7 ps hold at
+  FF on full-11 (release 1.0: +9.2 ps and +4.2 ps). The worst hold path ends
+  on an SRAM input, whose timing model is typical only.
+* The ``rtl`` check of full-11 proves the netlist against the RTL except
+  119 of 58,138 compare points, which rest on 20,000 random cycles, and compares
+  with ``scan_en`` at 0 only.
 * The port slack above was measured in ``func`` only. The ``shift`` budgets
   rest on the sign-off run.

@@ -616,7 +616,8 @@ netlist after the stock clock tree of full-1, without wires. The power
 ratios of full-8 use the routed netlist with its extracted wires. All
 power figures are at the typical corner with the SRAMs left out. full-9, the
 clean-checkout run of release 1.0, rebuilt full-8's database exactly and
-gave the same figures.
+gave the same figures. full-11, the clean-checkout run of release 1.1,
+rebuilt full-10's routed database exactly and added the slew pass.
 
 ================================= ============= ================ ================= ==========================
 Figure                            Limit         Plan estimate    Measured          Run
@@ -628,27 +629,27 @@ Worst CTU scaled to 16 mult.      6,400         5,948            5,739          
 Latency by TU size, 4/8/16/32     none          see Throughput   32/56/171/1,112   ``latency``
 Synthesized cells at 16 mult.     156,000       54,000           133,641           synth-1
 Synthesized cells at 12 mult.     156,000       54,000           111,079           full-5 synthesis
-Placed cells                      116,656       111,079 + 5,577  113,744           full-8, own script
+Placed cells                      116,656       111,079 + 5,577  113,544           full-11, own script
 Core utilization after placement  54% start     53.7%            55.6%             full-8
 Insertion delay, core_clk         350 ps        330 ps           380.3 ps          full-8, own script
 Skew, all sinks, core_clk         80 ps         40 ps            98.6 ps           full-8, own script
-Insertion delay, core_clk, tree 4 350 ps        340 ps           322.4 ps          full-10, own script
-Skew, all sinks, core_clk, tree 4 80 ps         40 ps            67.9 ps           full-10, own script
-Insertion delay, axi_clk, tree 4  350 ps        —                296.0 ps          full-10, own script
-Skew, all sinks, axi_clk, tree 4  80 ps         —                23.1 ps           full-10, own script
-Port registers about the mean     44 ps         —                -17.1 to +21.5 ps full-10, core_clk
+Insertion delay, core_clk, tree 4 350 ps        340 ps           322.4 ps          full-11, own script
+Skew, all sinks, core_clk, tree 4 80 ps         40 ps            67.9 ps           full-11, own script
+Insertion delay, axi_clk, tree 4  350 ps        —                296.0 ps          full-11, own script
+Skew, all sinks, axi_clk, tree 4  80 ps         —                23.1 ps           full-11, own script
+Port registers about the mean     44 ps         —                -17.2 to +21.5 ps full-11, core_clk
 Setup WNS, func, SS, placed       -44 ps        —                -202 ps           place-5, ideal clocks
 Hold WNS, func, FF and SS         0 or better   —                +2.9 ps           cts-4, placement wires
-Setup WNS, func, SS, global route 0             —                +14.0 ps          full-8, route estimate
-Hold WNS, func, FF, global route  0 or better   —                +7.9 ps           full-8, route estimate
-Clock-gated flops                 90% at least  about 99%        99.47%            full-8, own script
-SLVT share                        32% at most   —                22.27%            full-8, own script
+Setup WNS, func, SS, global route 0             —                +15.6 ps          full-10, route estimate
+Hold WNS, func, FF, global route  0 or better   —                +6.2 ps           full-10, route estimate
+Clock-gated flops                 90% at least  about 99%        99.47%            full-11, own script
+SLVT share                        32% at most   —                22.38%            full-11, own script
 Full-load power, standard cells   none          40 to 80 mW      18.4 mW (est.)    full-1 tree netlist
-Setup WNS, func, SS, sign-off     0             —                +9.2 ps           full-8, ``signoff``
-Hold WNS, func and shift, FF      0 or better   —                +4.2 ps           full-8, ``signoff``
-Idle power / full load            15%           —                7.92%             full-8, own script
-1080p60 power / full load         40%           22% to 30%       24.61%            full-8, own script
-Static IR drop                    3% a rail     —                1.60%             full-8, ``signoff``
-Scan shift, 8 chains              pass          —                pass              full-8, own script
+Setup WNS, func, SS, sign-off     0             —                +3.8 ps           full-11, ``signoff``
+Hold WNS, func and shift, FF      0 or better   —                +0.7 ps           full-11, ``signoff``
+Idle power / full load            15%           —                7.85%             full-11, own script
+1080p60 power / full load         40%           22% to 30%       24.58%            full-11, own script
+Static IR drop                    3% a rail     —                1.60%             full-11, ``signoff``
+Scan shift, 8 chains              pass          —                pass              full-11, own script
 Four-state reset                  pass          —                pass              own script
 ================================= ============= ================ ================= ==========================

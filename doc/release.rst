@@ -1,5 +1,62 @@
-Release 1.0 of recon
-====================
+=================
+Releases of recon
+=================
+
+Release 1.1
+===========
+
+Release 1.1 is commit 5d0829b. The repository carries no tag for it. Its
+clean-checkout ``make signoff NUM_CORES=12 SIGNOFF_RECORD=1`` (run full-11,
+record in runs/full-11.rst) built the block from the RTL with an empty build
+folder and gave the README's figures. It carries the fourth clock tree and
+the slew pass after the timing ECO. The hand-off views are the ones that run
+wrote to ``build/views/``, and the same command rebuilds them from that
+commit.
+
+The block is signed off by the sign-off command at level ``recon`` in both
+modes (``SIGNOFF PASS recon: 28 passed``), and the clock tree meets the
+specification's insertion delay and skew on both clocks: core_clk 322.4 ps
+and 67.9 ps, axi_clk 296.0 ps and 23.1 ps, against 350 ps and 80 ps, on the
+sign-off command's SS extraction with the SDC's late derate over all sinks
+with the SRAM clock pins. The pending list is empty.
+
+What was run for release 1.1
+----------------------------
+
+* ``make signoff NUM_CORES=12 SIGNOFF_RECORD=1`` from a clean clone with an
+  empty build folder: synthesis to detailed route, the sign-off extraction,
+  the timing ECO and its route, the slew pass, finish, GDS, ``signoff run``
+  on the ECO database, the own checks (placed cells, gated flops and SLVT
+  share, four-state reset, power ratios, scan shift, floorplan), ``make
+  views`` with its read-back and the clock tree script on the sign-off
+  extraction. The sign-off command gave SIGNOFF PASS, and the step summary
+  passed, so the verdict match of ``make signoff`` has now read a PASS line
+  inside a full run.
+* The clone started at 4ba688e and was moved forward by fast-forward while
+  detailed route ran: to 16d405f at 03:09 UTC and to 5d0829b at 03:46 UTC.
+  Those commits change only ``flow/slew_swap.tcl``, which the timing ECO
+  reads, and ``signoff/pending``, which the sign-off command reads; neither
+  had been read when the clone moved, so every stage ran on the files of
+  5d0829b.
+* ``.ci/run`` on a clean clone of 16d405f with an empty home folder, at
+  ``nice 19`` beside the run: design, bench, coverage, mutants, case check,
+  four-state, synthesis, floorplan, placement, floorplan check and
+  ``signoff run --early``. It passed. 5d0829b changes only the pending list,
+  which the test command does not read.
+
+What was not run for release 1.1
+--------------------------------
+
+* ``signoff run --release``: the release run ends about 5 h 30 min after its
+  start, and no time was left for the command's further hour.
+* ``make regress`` and ``make formal`` were last run on the frozen RTL, which
+  the release has not changed. They were not run again on 5d0829b.
+* DRC ran on the sign-off command's sampled windows only (113 of 561).
+* The SRAM macros were checked through their abstract views and
+  typical-only timing models alone.
+
+Release 1.0
+===========
 
 Release 1.0 is commit 3926b57. The repository carries no tag for it. Its clean-checkout
 ``make signoff`` (run full-9, record in runs/full-9.rst) built the block
@@ -53,19 +110,3 @@ Later commits on main change documents and records, add
 a Liberty view, and fix the verdict match of ``make signoff``. None of them
 changes the RTL, the constraints, the layout stages or the sign-off
 configuration.
-
-Release 1.1: not yet cut
-------------------------
-
-Release 1.1 is to carry the fourth clock tree. Its candidate database is
-run full-10 (runs/full-10.rst), built from the RTL with an empty build folder
-by the stages of ``make signoff`` run one by one. On the sign-off command's
-SS extraction the clock tree script gives core_clk 322.4 ps of insertion and
-67.9 ps of skew, and axi_clk 296.0 ps and 23.1 ps, within the
-specification's 350 ps and 80 ps, and every own check passes. The sign-off
-command gave ``SIGNOFF FAIL recon: 27 passed; failed: electrical``, on one
-data pin 4 ps over the 320 ps slew limit at SS. Until that is fixed and a
-clean-checkout ``make signoff`` gives SIGNOFF PASS, release 1.0 stands.
-
-Not run for release 1.1: the fix of the slew pin, a clean-checkout ``make
-signoff`` at 12 threads, ``make regress`` and ``make formal``.

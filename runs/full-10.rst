@@ -343,7 +343,9 @@ What was not run
 
 - A clean-checkout ``make signoff``: the stages ran one by one, global
   route at 7 threads.
-- The threshold swap that would mend the slew pin.
+- The threshold swap that would mend the slew pin. The slew pass that makes
+  it is part of the timing ECO since 4ba688e; its trial on this database and
+  the clean-checkout run that carries it are run full-11.
 - ``make stage-timing`` on the final database, and the clock path split of
   ``axi_clk``.
 - DRC outside the sign-off command's 113 sampled windows.

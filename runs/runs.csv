@@ -26,3 +26,4 @@ full-8,sign-off (clean-checkout make signoff with the timing ECO),9.2,0,4.2,0,0,
 full-9,sign-off (release 1.0: clean-checkout make signoff of 3926b57; same database as full-8),9.2,0,4.2,0,0,17586,113744
 full-10 route,global route (make stage-timing: setup at SS and hold at FF; fourth clock tree),15.6,0,6.2,0,,,
 full-10,sign-off (fourth clock tree; stage by stage from an empty build folder; SIGNOFF FAIL on one data slew pin),3.8,0,0.7,0,0,17583,113544
+full-11,sign-off (release 1.1: clean-checkout make signoff of 5d0829b; fourth clock tree and the slew pass; SIGNOFF PASS),3.8,0,0.7,0,0,17583,113544

@@ -12,17 +12,17 @@ recon,bench_tu_latency_32,1112
 recon,bench_tu_latency_4,32
 recon,bench_tu_latency_4_dst,39
 recon,bench_tu_latency_8,56
-recon,cell_area_um2,17586.1
+recon,cell_area_um2,17582.8
 recon,core_area_um2,50925.2
 recon,ctu_cycles_at_16_multipliers,5739
 recon,die_area_um2,51963.8
 recon,excepted_endpoints,8
 recon,exceptions,10
-recon,hold_slack_ns,0.004172
+recon,hold_slack_ns,0.000673
 recon,max_delays_ns,12.6667
 recon,period_ns,0.888889
-recon,power_mw,73.2783
-recon,setup_slack_ns,0.00918
+recon,power_mw,73.3099
+recon,setup_slack_ns,0.003845
 recon,synth_cells,111079
-recon,timed_endpoints,80870
-recon,wire_length_um,986313
+recon,timed_endpoints,80918
+recon,wire_length_um,986972
