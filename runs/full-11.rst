@@ -229,6 +229,16 @@ full-10. Leakage at SS is 4.21 mW at idle and 3.27 mW at full load, and
 the power ratios are full-10's to the second decimal (one inverter changed
 flavour).
 
+Release bars
+------------
+
+``signoff run signoff/recon.toml -D variant=base_eco --release --out
+build/signoff-release`` ran in the same clone after the run (06:20 to 07:00
+UTC), on the same database, with the figures that ``--record`` had written::
+
+   PASS  record       29 of 29 items passed, 0 s
+   SIGNOFF PASS recon: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 What was not run
 ----------------
 

@@ -152,9 +152,11 @@ doc/release.rst lists what was run for it and what was not. In short:
 - the clone was moved forward by fast-forward twice while detailed route
   ran, to commits that change only files that no stage had yet read (the
   slew pass and the pending list); runs/full-11.rst gives the times;
-- not run: `signoff run --release`, `make regress` and `make formal` on the
-  release commit (last run on the same frozen RTL), DRC outside the sampled
-  windows.
+- `signoff run --release` on the release run's database, from the same
+  clone after the run: `SIGNOFF PASS recon: 29 passed` (the record check
+  compared the figures with `runs/signoff.csv`);
+- not run: `make regress` and `make formal` on the release commit (last run
+  on the same frozen RTL), DRC outside the sampled windows.
 
 ## Release 1.0
 
@@ -175,5 +177,4 @@ record, and doc/release.rst keeps its section.
 - an RTL change that would register the deblocking engine's write selects
   a cycle ahead was prepared but not made, because the RTL is frozen and the
   change would need an ECO of its own with its own sign-off;
-- DRC is judged on sampled windows only (113 of 561);
-- `signoff run --release` has not been run on release 1.1.
+- DRC is judged on sampled windows only (113 of 561).
