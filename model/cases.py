@@ -17,7 +17,7 @@ FILES = (("meta", 8), ("blk", 8), ("coef", 17), ("pred", 16), ("rec", 16), ("out
 # CASES
 
 def ctu32():
-    style = Style(cu_split={64: 0.5, 32: 0.0}, tu_split={32: 0.0}, intra=0.5, coded=0.9,
+    style = Style(cu_split={64: 0.5, 32: 0.0}, tu_split={32: 0.0}, intra=0.5, coded=1.0,
                   large=0.08, extreme=0.05, flat=0.5)
     return [PictureSpec(320, 64, 3201, style)]
 
