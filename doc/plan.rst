@@ -523,12 +523,11 @@ In idle every unit gate is closed and every SRAM chip enable is low. Only
 the trunk up to the unit gates, the delay pads above the unit gates and the
 ungated flops still toggle, besides leakage.
 
-We judge the idle and 1080p60 ratios at TT, the corner at which the sign-off
-command reports power. They describe the average power of a block in service,
-while SS at 0.63 V and 100 C is the corner that bounds timing, where leakage
-is about seven times that at TT. Both corners' figures are reported. At SS
-idle is 21.08% of full load on full-9, above the 15% limit, and 1080p60 is
-33.91%.
+We judge the idle and 1080p60 ratios at SS (0.63 V, 100 C), where every
+target of the specification stands. There leakage is about seven times that
+at TT, and it dominates idle. On full-11 idle is 21.04% of full load at SS,
+above the 15% limit, and 1080p60 is 33.89%. The TT figures (7.85% and 24.58%)
+are reported beside them.
 
 * At least 90% of flops sit behind a clock gate. The first estimate was about
   10,000 flops with about 100 ungated. On full-8, 99.47% of 18,775 flops are
@@ -613,8 +612,8 @@ which gave 133,641 cells at 16 against the estimate of 54,000. At 12 the
 CTU limit is 9,191 cycles, and the worst CTU scaled to 16 multipliers must
 stay within 6,400. The figure marked (est.) rests on the gate-level
 netlist after the stock clock tree of full-1, without wires. The power
-ratios of full-8 use the routed netlist with its extracted wires. All
-power figures are at the typical corner with the SRAMs left out. full-9, the
+ratios of full-8 use the routed netlist with its extracted wires. The power
+ratios are at the slow corner with the SRAMs left out. full-9, the
 clean-checkout run of release 1.0, rebuilt full-8's database exactly and
 gave the same figures. full-11, the clean-checkout run of release 1.1,
 rebuilt full-10's routed database exactly and added the slew pass.
@@ -647,8 +646,8 @@ SLVT share                        32% at most   —                22.38%       
 Full-load power, standard cells   none          40 to 80 mW      18.4 mW (est.)    full-1 tree netlist
 Setup WNS, func, SS, sign-off     0             —                +3.8 ps           full-11, ``signoff``
 Hold WNS, func and shift, FF      0 or better   —                +0.7 ps           full-11, ``signoff``
-Idle power / full load            15%           —                7.85%             full-11, own script
-1080p60 power / full load         40%           22% to 30%       24.58%            full-11, own script
+Idle power / full load, SS        15%           —                21.04% (miss)     full-11, own script
+1080p60 power / full load, SS     40%           22% to 30%       33.89%            full-11, own script
 Static IR drop                    3% a rail     —                1.60%             full-11, ``signoff``
 Scan shift, 8 chains              pass          —                pass              full-11, own script
 Four-state reset                  pass          —                pass              own script

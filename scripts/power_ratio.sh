@@ -103,7 +103,8 @@ activity partial "$partial_start" || fail "partial activity"
 
 # POWER BY CORNER
 # One OpenSTA session a corner reads the routed netlist and its parasitics once and takes the
-# three cases in turn. The ratios are taken at the typical corner.
+# three cases in turn. The ratios are judged at the slow corner, where the targets stand, and the
+# typical ones are printed beside them.
 for corner in TT SS; do
   name=$(echo "$corner" | tr 'A-Z' 'a-z')
   NETLIST=$netlist SPEF=$spef SDC=$sdc CORNER=$corner \
@@ -117,7 +118,7 @@ for name in tt ss; do
   grep -q "^error" "$out/power_$name.log" && fail "$(grep -m1 "^error" "$out/power_$name.log"), see $out/power_$name.log"
   [ "$(grep -c "^power " "$out/power_$name.log")" -eq 3 ] || fail "no power for every case, see $out/power_$name.log"
 done
-grep -m1 "^clock network " "$out/power_tt.log"
+grep -m1 "^clock network " "$out/power_ss.log"
 
 # TABLE AND RATIOS
 period=$(sed -n 's/^test partial, .* period \([0-9.]*\) ns,.*/\1/p' "$out/partial.log")
@@ -190,9 +191,9 @@ print("and latches with their clock pins, logic the rest, leakage that of every 
 print("SRAM: estimate from a typical-only model, 2 mW a macro at full load scaled by chip-enable time")
 print()
 
-full = power["workload", "TT"]["stdcell"]
-idle = power["idle", "TT"]["stdcell"]
-partial = power["partial", "TT"]["stdcell"]
+full = power["workload", "SS"]["stdcell"]
+idle = power["idle", "SS"]["stdcell"]
+partial = power["partial", "SS"]["stdcell"]
 if full <= 0:
     sys.exit("error: full-load power is %g" % full)
 idle_pct = 100 * idle / full
@@ -206,7 +207,7 @@ print("FIGURE idle_stdcell_mw %.4f" % idle)
 print("FIGURE partial_stdcell_mw %.4f" % partial)
 print("FIGURE idle_power_pct %.2f" % idle_pct)
 print("FIGURE partial_power_pct %.2f" % partial_pct)
-print("idle %.2f%% against at most %g%%, 1080p60 %.2f%% against at most %g%%, standard cells at TT"
+print("idle %.2f%% against at most %g%%, 1080p60 %.2f%% against at most %g%%, standard cells at SS"
       % (idle_pct, idle_limit, partial_pct, partial_limit))
 sys.exit(0 if idle_pct <= idle_limit and partial_pct <= partial_limit else 1)
 PYTHON

@@ -57,8 +57,8 @@ record. Figures measured on another run name it.
 | Skew, core_clk and axi_clk, routed, SS | 80 ps | 67.9 ps and 23.1 ps over all sinks; port registers -17.2 to +21.5 ps and -4.2 to +5.7 ps about the mean | full-11, as above |
 | Clock slew, TT | 60 ps | 47.5 ps | full-11, 5d0829b |
 | Data slew, SS | 320 ps | 289.2 ps | full-11, 5d0829b |
-| Idle power / full load | at most 15% | 7.85% (TT; 21.04% at SS) | full-11, 5d0829b (`make power-ratio`) |
-| 1080p60 power / full load | at most 40% | 24.58% (TT; 33.89% at SS) | full-11, 5d0829b (`make power-ratio`) |
+| Idle power / full load, SS | at most 15% | 21.04% (miss; 7.85% at TT) | full-11, 5d0829b (`make power-ratio`) |
+| 1080p60 power / full load, SS | at most 40% | 33.89% (24.58% at TT) | full-11, 5d0829b (`make power-ratio`) |
 | Four-state reset simulation | no unknown control output | pass (415 cycles) | full-11, 5d0829b |
 | TU latency, 4/8/16/32 (4x4 DST) | none stated | 32/56/171/1,112 (39) cycles | full-11, 5d0829b |
 | Equivalence, final against synthesized netlist | proved | 6 of 6 | full-11, 5d0829b |
@@ -71,8 +71,8 @@ record. Figures measured on another run name it.
 | Hand-off views and read-back | every view reads back | 13 of 13 read back: GDS, abstract LEF, Liberty at SS, TT and FF for `func` and `shift`, netlist, SPEF at SS and FF, and the SDC of each mode at SS and FF | full-11, 5d0829b (`make views` in `make signoff`) |
 
 The power ratios come from the bench's idle, 1080p60 and workload runs on
-the routed netlist of full-11 with the flow's parasitics, at the typical corner with the
-SRAMs left out. The routed clock figures come from the clock tree script on
+the routed netlist of full-11 with the flow's parasitics, at the slow corner with the
+SRAMs left out. `make power-ratio` judges them at SS and fails on the idle ratio. The routed clock figures come from the clock tree script on
 the sign-off command's SS extraction, with the SDC's derates, over every
 clock pin with the SRAMs'. The script names the nets as the sign-off run does
 (plain slashes, the divider `|`), and it fails when any loaded clock driver
