@@ -205,19 +205,21 @@ a reset is held, for at least four edges of its clock.
 * While a domain's internal reset is active, its ready and valid outputs are
   0, so no port takes or offers a beat. A beat that moved on one of the two
   edges before the reset took effect is lost with the rest of the state.
-* From the first edge after the core reset ends, ``coef_ready``,
-  ``blk_ready`` and ``pred_ready`` may rise. A beat offered in that first
-  cycle is accepted as soon as the block can take it. The upstream must
-  restart its picture from the ``PICTURE`` beat, and no other block-info beat
-  may be sent before it.
-* ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` rise in the first
-  ``axi_clk`` cycle after the AXI reset ends. An address and data held
-  through the reset move on that first edge.
+* ``coef_ready``, ``blk_ready`` and ``pred_ready`` are 1 in the first cycle
+  after the core reset ends, so a beat offered then moves on that edge. The
+  upstream must restart its picture from the ``PICTURE`` beat, and no other
+  block-info beat may be sent before it.
+* ``s_axi_awready`` and ``s_axi_wready`` rise in the first ``axi_clk`` cycle
+  after the AXI reset ends only for an address and data held through the
+  reset, which then move on that first edge. ``s_axi_arready`` does the same
+  only for a read address held through the reset. Otherwise they rise in the
+  cycle after the valids are seen.
 * A core reset alone abandons the picture in flight and clears the status,
   error flags and picture counter. The registers keep their values.
-* An AXI reset alone returns the registers to their reset values. A picture
-  already started completes with the configuration it sampled. A ``PICTURE``
-  beat waits (``STATUS.CONFIG_WAIT``) until software has written a valid
+* An AXI reset alone returns ``CONTROL`` and ``PIC_SIZE`` to their reset
+  values, and ``STATUS`` and ``ERROR``, kept in the core domain, keep theirs.
+  A picture already started completes with the configuration it sampled. A
+  ``PICTURE`` beat waits (``STATUS.CONFIG_WAIT``) until software has written a valid
   ``PIC_SIZE`` after the reset, and ``blk_ready`` may take at most two more
   beats before it falls.
 

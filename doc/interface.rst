@@ -82,11 +82,12 @@ while a reset is held, for at least four edges of its clock.
   active. A beat that moved on one of the two edges before the reset took
   effect is dropped with the rest of the state.
 * From the first edge after the internal reset ends, the ports behave as
-  after power-up: ``coef_ready``, ``blk_ready`` and ``pred_ready`` may rise,
-  and a beat offered in the first cycle after the reset ends is accepted no
-  later than when the block can take it. ``s_axi_awready``, ``s_axi_wready``
-  and ``s_axi_arready`` rise in the first ``axi_clk`` cycle after the AXI
-  reset ends.
+  after power-up. ``coef_ready``, ``blk_ready`` and ``pred_ready`` are 1 in
+  the first cycle after the core reset ends, so a beat offered then moves on
+  that edge. ``s_axi_awready`` and ``s_axi_wready`` rise in the first
+  ``axi_clk`` cycle after the AXI reset ends only for an address and data
+  held through the reset, and ``s_axi_arready`` only for a read address held
+  through it. Otherwise they follow the rule in Where requests meet.
 
 A core reset alone abandons the picture in flight: every queued beat,
 command, line-buffer content and partial output is lost, ``STATUS.BUSY``
@@ -94,8 +95,9 @@ falls and the error flags and picture counter clear. The register bank keeps
 its values. After the reset the block expects a ``PICTURE`` beat; the upstream
 must restart the picture from its first beat.
 
-An AXI reset alone returns every register to its reset value and abandons an
-AXI transfer in progress. The core keeps running: a picture that has already
+An AXI reset alone returns ``CONTROL`` and ``PIC_SIZE`` to their reset values
+and abandons an AXI transfer in progress. ``STATUS`` and ``ERROR`` are kept in
+the core domain and keep their values. The core keeps running: a picture that has already
 started keeps the configuration it sampled at its ``PICTURE`` beat and
 completes normally. A ``PICTURE`` beat that arrives while the AXI domain is in
 reset, or while ``PIC_SIZE`` is invalid (its reset value is), is held and does
@@ -111,8 +113,9 @@ Block-info beats
 complement. Bits not listed are 0 and ignored.
 
 PICTURE (kind 1) starts a picture. The block samples ``CONTROL`` and
-``PIC_SIZE`` when it accepts this beat, and the picture keeps those values to
-its last output beat, whatever software writes later.
+``PIC_SIZE`` when it takes this beat from its port buffer. A ``PICTURE`` beat
+that waits samples them when its picture starts. The picture keeps those
+values to its last output beat, whatever software writes later.
 
 ======== ======================= ============================================
 Bits     Field                   Meaning
@@ -154,7 +157,7 @@ Bits     Field                   Meaning
 23:20    x                       left edge in units of 4 samples of its component, within the CTU
 19:16    y                       top edge in the same units
 15:10    qp                      scaling QP of the component (Qp'Y, Qp'Cb or Qp'Cr), 0 to 51
-9        dst                     4x4 luma intra block: DST in place of the DCT
+9        dst                     4x4 luma intra block: DST in place of the DCT, ignored with transform_skip or bypass
 8        transform_skip          4x4 block: transform skipped
 7        bypass                  ``cu_transquant_bypass_flag``: levels are the residual
 6        coded                   the TU has coefficient beats
@@ -237,15 +240,26 @@ the order and grouping of the prediction beats. The return runs ahead of the
 filter, but each return beat leaves on the same edge as its copy into the
 deblocking unit's sample queue, so ``rec_valid`` stays low while that queue is
 full. The queue drains as the filter's windows release strip rows, and a
-16x16 or larger TU at the right picture edge waits longest, for the edge
-window. With ``out_ready`` high, a return beat that is owed (its prediction
-beat and its TU's block-info beat have moved, and every earlier return beat
-has left) waits at most 64 cycles inside a picture. The first TU of a picture
-can also wait until the previous picture's last output beat has left, and at
-most 64 cycles after it. Stalls on ``out_ready`` add to both. The bound holds
-for TUs without coefficients. A coded TU's return also waits for its residual,
-whose latency the plan gives by TU size. The rates in the plan are measured
-with these waits included.
+group's windows start at its first ``EDGE`` beat. A 16x16 or larger TU at the
+right picture edge waits longest, for the edge window.
+
+With ``out_ready`` high, a return beat that is owed (its prediction beat and
+its TU's block-info beat have moved, and every earlier return beat has left)
+waits at most 64 cycles inside a picture. That is, ``rec_valid`` rises at most
+64 cycles after a beat is owed, plus one cycle for every cycle in which
+``out_ready`` is low. The TUs of a picture's first group can also wait until
+the previous picture's last output beat has left, and at most 64 cycles after
+it. The bound holds for TUs without coefficients. A coded TU's return also
+waits for its residual, whose latency the plan gives by TU size. The rates in
+the plan are measured with these waits included.
+
+The bound holds only while the upstream offers the block-info beats that
+follow a TU, the group's ``EDGE`` beats among them, without waiting for that
+TU's return. Ahead of a group's ``EDGE`` beats the strip and the sample queue
+hold 34 return beats of a 32x32 TU and 18 of a 16x16 TU (eight rows and two
+queue entries), and the return stops there until those beats arrive. An
+upstream that holds them until the TU has returned therefore never gets the
+rest of the TU back.
 
 Output beats
 ------------
@@ -322,7 +336,8 @@ Registers
 ---------
 
 Addresses are byte addresses of 32-bit registers. Byte strobes are honoured
-on RW registers. A read of an unmapped address returns 0 with SLVERR; a write
+on RW registers. Bits that no field names read 0, and writes to them are
+ignored. A read of an unmapped address returns 0 with SLVERR; a write
 to an unmapped or read-only address changes nothing and answers SLVERR.
 
 ======= ============ ====== ======== ===========================================
@@ -348,16 +363,27 @@ Address Name         Access Reset    Fields
   picture has moved. ``CONFIG_WAIT`` is 1 while a
   ``PICTURE`` beat waits for a valid size or for the AXI reset to end.
   ``PICTURES_DONE`` counts completed pictures and wraps.
-* ``ERROR`` bits are sticky. Writing 1 to a bit clears it; an error in the
-  same cycle wins.
+* ``ERROR`` bits are sticky. An error bit is set when the block takes the
+  offending beat from its port buffer, in order behind the beats before it
+  on that port. Writing 1 to a bit clears it, and an error in the same cycle
+  wins.
 
 Where requests meet
 ^^^^^^^^^^^^^^^^^^^
 
 * A register write during a picture takes effect at the next ``PICTURE``
-  beat. A write in the same ``axi_clk`` cycle as the ``PICTURE`` beat is
-  accepted is seen by that picture if its write response was already given,
-  and otherwise by the next one.
+  beat. The register bank updates a register on the edge that raises
+  ``s_axi_bvalid``, and a picture sees the write if the block takes its
+  ``PICTURE`` beat from the port buffer on a later edge. The block takes the
+  beat one ``core_clk`` edge after it moves, or two when the info decoder's
+  clock gate was closed. A picture therefore sees the write if its
+  ``PICTURE`` beat moves on or after the edge that raises ``s_axi_bvalid``,
+  and not if the beat moves on or before the edge on which the write's
+  address and data move. In the ``core_clk`` cycle between, it can see
+  either. A ``PICTURE`` beat that waits in the port buffer behind earlier
+  beats is taken later, so it can also see a write whose address and data
+  moved after it. Every picture sees one whole write, and a write answered
+  before its ``PICTURE`` beat moves is always seen.
 * Back-to-back pictures may differ in size and deblocking setting: the tail
   of one picture and the head of the next each keep their own.
 * Reads and writes are independent channels; their order against each other
@@ -374,7 +400,9 @@ Where requests meet
 * Address bits [1:0] are ignored. Byte strobes apply to ``CONTROL``,
   ``PIC_SIZE`` and, for the clearing bits, ``ERROR`` (lane 0).
 * ``STATUS`` and ``ERROR`` are registered in the core domain, so a read shows
-  an event from two ``core_clk`` cycles after it.
+  an event from two ``core_clk`` cycles after it. A read returns them as they
+  stand after the ``core_clk`` edge before the one that raises
+  ``s_axi_rvalid``.
 * Block-info beats other than ``PICTURE`` must not be sent between a core
   reset and the next ``PICTURE`` beat.
 * The line, column and transpose memories are single-port. Each has one
