@@ -22,9 +22,9 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(VARIANT) \
 	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)' TECH_LEF=$(TECH_LEF)
 
-.PHONY: synth floorplan place cts route finish stage-cts stage-grt stage-grt-hold stage-drt stage-extract stage-eco stage-slew stage-finish stage-gds ci ci-flow early check-floorplan image clean-flow cases model-check
+.PHONY: synth floorplan place cts route finish stage-cts stage-grt stage-grt-hold stage-drt stage-extract stage-eco stage-slew stage-leakage stage-finish stage-gds ci ci-flow early check-floorplan image clean-flow cases model-check
 .PHONY: placed-cells gating-share clock-tree clock-paths four-state power-ratio scan-sim stage-timing views views-readback liberty-ports hold-cells signoff
-.PHONY: regress formal
+.PHONY: regress formal return-wait
 
 # TECHNOLOGY
 $(TECH_LEF): flow/tech_lef.sh $(PLATFORM_TECH_LEF)
@@ -114,6 +114,16 @@ stage-eco: $(TECH_LEF)
 stage-slew: $(TECH_LEF)
 	test -s $(RESULTS)/5_route_preslew.odb || cp $(RESULTS)/5_route.odb $(RESULTS)/5_route_preslew.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/slew_stage.tcl RUN_LOG_NAME_STEM=5_5_slew SLEW_SWAP_MARGIN=$(SLEW_SWAP_MARGIN)
+	test -s $(RESULTS)/5_route.odb
+
+# The leakage pass alone on the routed database of an ECO variant; the database before it stays as
+# 5_route_preleakage.odb.
+LEAKAGE_SETUP_MARGIN ?= 10
+LEAKAGE_HOLD_MARGIN ?= 5
+stage-leakage: $(TECH_LEF)
+	test -s $(RESULTS)/5_route_preleakage.odb || cp $(RESULTS)/5_route.odb $(RESULTS)/5_route_preleakage.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/leakage_stage.tcl RUN_LOG_NAME_STEM=5_6_leakage \
+	  LEAKAGE_SETUP_MARGIN=$(LEAKAGE_SETUP_MARGIN) LEAKAGE_HOLD_MARGIN=$(LEAKAGE_HOLD_MARGIN)
 	test -s $(RESULTS)/5_route.odb
 
 clean-flow:
@@ -241,6 +251,27 @@ regress:
 	  echo "$$name: $$(( $$(date +%s) - start )) s, $$verdict"; \
 	  grep FIGURE $(REGRESS_BUILD)/logs/$$name.log; \
 	  if [ "$$verdict" != "BENCH PASS" ] || grep -q 'BENCH FAIL' $(REGRESS_BUILD)/logs/$$name.log; then status=1; fi; \
+	done; \
+	exit $$status
+
+# RETURN WAIT
+# The interface's return bound with an upstream that waits on the return: free offers every beat as
+# soon as it can and shows that the checker passes, tu holds every beat after a TU until the TU has
+# returned, and edge holds a group's EDGE beats until its TUs have returned.
+RETURN_WAIT_BUILD ?= build/return_wait
+
+return-wait:
+	mkdir -p $(RETURN_WAIT_BUILD)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+	  -Wno-TIMESCALEMOD --x-initial unique --x-assign unique -j $(REGRESS_THREADS) --Mdir $(RETURN_WAIT_BUILD)/obj \
+	  --top-module recon_tb -o bench -Irtl $(BENCH_MODELS) $(BENCH_RTL) tb/recon_tb.sv > $(RETURN_WAIT_BUILD)/build.log 2>&1
+	status=0; \
+	for hold in free tu edge; do \
+	  $(RETURN_WAIT_BUILD)/obj/bench +test=return_wait +hold=$$hold > $(RETURN_WAIT_BUILD)/$$hold.log 2>&1; \
+	  verdict=$$(grep -v '^- ' $(RETURN_WAIT_BUILD)/$$hold.log | tail -n 1); \
+	  echo "hold $$hold: $$verdict"; \
+	  grep -h '^FIGURE return_wait_max' $(RETURN_WAIT_BUILD)/$$hold.log; \
+	  if [ "$$verdict" != "BENCH PASS" ] || grep -q 'BENCH FAIL' $(RETURN_WAIT_BUILD)/$$hold.log; then status=1; fi; \
 	done; \
 	exit $$status
 

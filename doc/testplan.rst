@@ -65,7 +65,7 @@ longest return stall (see Return stall) and prints it as
 ============== ================================ ==================================================
 Run            Case                             Checks
 ============== ================================ ==================================================
-``ctu32``      CTUs of 32x32 TUs                sustained rate, prints ``FIGURE ctu_cycles``
+``ctu32``      CTUs of 32x32 TUs, all coded     sustained rate, prints ``FIGURE ctu_cycles``
 ``ctu4``       CTUs of 4x4 TUs                  sustained rate, prints ``FIGURE ctu_cycles``
 ``workload``   mixed CTUs                       sustained rate, prints ``FIGURE ctu_cycles`` and
                                                 ``FIGURE multipliers``; the power workload
@@ -165,7 +165,7 @@ and of ``make regress`` for the last two.
 ============= ======= =============================================================
 Run           Longest Where
 ============= ======= =============================================================
-``ctu32``     47      Cb 16x16 TU at (16, 0) of its CTU
+``ctu32``     0       every TU is coded, so no beat is owed
 ``ctu4``      28      luma 4x4 TU at (48, 24)
 ``workload``  50      Cb 16x16 TU at (16, 16)
 ``stalls``    19      Cb 16x16 TU at (16, 0)
@@ -189,6 +189,38 @@ picture's last output beat. In ``stalls`` the longest stall is 26 edges when
 output stall edges are counted as well. With ``RETURN_STALL_LIMIT`` set to
 10, ``pictures`` ends in ``BENCH FAIL return beat owed for 42 counted edges
 at return beat 5082``.
+
+Return wait
+-----------
+
+The interface allows an upstream to hold every beat after a TU until the TU
+has returned, as intra prediction needs. ``make return-wait`` builds the bench
+and runs ``+test=return_wait`` three times on its own case, two pictures of
+2 CTUs each with 32x32, 16x16 and 4x4 groups, coded and uncoded, some at the
+right picture edge.
+
+* ``+hold=free`` offers every beat as soon as it can, so the same checker is
+  seen to pass (longest owed wait 55 edges).
+* ``+hold=tu`` holds every block-info, coefficient and prediction beat after
+  a TU until every return beat of that TU has left.
+* ``+hold=edge`` holds a group's ``EDGE`` beats until every TU ahead of them
+  has returned, and lets the TUs flow.
+
+Every owed return beat is counted as in Return stall and must leave within
+``RETURN_STALL_LIMIT`` counted edges. The interface gives no bound on a coded
+TU's residual, so the bench counts a coded TU's beats only from twice the
+plan's latency for its size, scaled by 16 / ``MULTS_PER_STAGE``, after the
+later of its last coefficient beat and the last return beat of the TU before.
+That allowance is the bench's own rule. A hang also ends at the run's cycle
+limit, which grows by 65 cycles a return beat.
+
+The held runs fail on the present RTL, and stay in as a listed miss.
+``+hold=tu`` and ``+hold=edge`` both stop with ``BENCH FAIL return beat 34
+owed for 65 counted edges, limit 64: TU 0 (... 32x32 at (0, 0) in CTU (0, 0),
+uncoded) with 34 of its 128 beats returned``. Cases with a single kind of
+group stop a 32x32 coded TU after 34 beats, a 16x16 TU after 18 of its 32,
+and in a 4x4 group the Cr TU before its first beat. The run is not among the
+bench's twelve, so the sign-off command does not run it.
 
 Threshold tables
 ----------------

@@ -252,6 +252,44 @@ def latency():
     return [PictureSpec(128, 64, 13102, style), PictureSpec(128, 64, 13102, style)]
 
 
+def return_wait():
+    # Group size and coded share of each 32x32 quadrant. The quadrants at x = 96 touch the right picture edge.
+    quadrants = {(0, 0): (32, 0.0), (32, 0): (32, 1.0), (0, 32): (16, 0.5), (32, 32): (4, 0.5),
+                 (64, 0): (16, 0.0), (96, 0): (32, 0.0), (64, 32): (4, 0.5), (96, 32): (16, 0.5)}
+
+    def quadrant(x, y):
+        return quadrants[(x - x % 32, y - y % 32)]
+
+    def split(x, y, size):
+        if size == 64:
+            return True
+        return quadrant(x, y)[0] == 4
+
+    def tus(cu, x, y, size):
+        return size == 32 and quadrant(x, y)[0] == 16
+
+    def adjust(cu, rng):
+        group, coded = quadrant(cu.x, cu.y)
+        cu.pcm = False
+        cu.bypass = False
+        cu.coded = coded
+        if group == 4:
+            cu.intra = True
+            cu.nxn = True
+        # whole coded and uncoded 8x8 CUs in a checkerboard on the left of a 4x4 quadrant
+        if group == 4 and (cu.x // 8) % 4 < 2:
+            cu.coded = float((cu.x // 8 + cu.y // 8) % 2)
+
+    specs = []
+    for seed in (14101, 14102):
+        spec = PictureSpec(128, 64, seed, Style(intra=0.5, transform_skip=0.2))
+        spec.split_hook = split
+        spec.tu_split_hook = tus
+        spec.cu_hook = adjust
+        specs.append(spec)
+    return specs
+
+
 CASES = {
     "ctu32": ctu32,
     "ctu4": ctu4,
@@ -265,6 +303,7 @@ CASES = {
     "idle": idle,
     "partial": partial,
     "latency": latency,
+    "return_wait": return_wait,
 }
 
 

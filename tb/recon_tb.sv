@@ -135,6 +135,7 @@ module recon_tb;
   bit run_order;
   bit run_polling;
   bit run_latency;
+  bit run_return_wait;
 
   // CASE FILES
   logic [31:0] meta_mem [0:6*MAX_PICTURES+5];
@@ -245,6 +246,20 @@ module recon_tb;
   longint tu_return_start_cycle [MAX_TUS];
   longint tu_return_end_cycle [MAX_TUS];
   int blk_hold_tu;                               // luma TU whose first return beat holds the block-info stream
+  int blk_prior_tu [MAX_BLK];                    // last TU beat ahead of a block-info beat, -1 for none
+
+  // RETURN WAIT
+  // The return_wait run holds its upstream on the return, picture by picture. With HOLD_TU every beat after a TU
+  // waits until that TU has returned, and with HOLD_EDGE only the EDGE beats wait for the TUs ahead of them.
+  localparam int HOLD_FREE = 0;
+  localparam int HOLD_TU = 1;
+  localparam int HOLD_EDGE = 2;
+  localparam int PLAN_LATENCY [4] = '{18, 27, 122, 1126};  // plan's TU latency at 16 multipliers, 4x4 to 32x32
+  localparam int PLAN_LATENCY_DST = 22;
+  int hold_mode [MAX_PICTURES];
+  int return_wait;                               // counted edges of the owed beat so far, coded TUs included
+  int return_wait_max;
+  int return_wait_beat;
 
   // OUTPUT MAP
   bit [MAX_COLUMNS-1:0] seen [3][MAX_LINES];
@@ -418,6 +433,7 @@ module recon_tb;
     for (int i = 0; i < blk_count; i++) begin
       beat = blk_mem[i];
       blk_tu[i] = -1;
+      blk_prior_tu[i] = tu_count - 1;
       for (int p = 1; p < picture_count; p++) begin
         if (i == picture_blk_start[p]) begin
           picture_tu_start[p] = tu_count;
@@ -479,6 +495,29 @@ module recon_tb;
     return tu_coded[tu] || tu == 0 || cycle >= tu_return_end_cycle[tu - 1] + UNCODED_GAP;
   endfunction
 
+  // RETURN HOLDS
+  function automatic bit tu_returned(input int tu);
+    return tu < 0 || rec_index > tu_last_pred[tu];
+  endfunction
+
+  function automatic bit tu_held(input int tu);
+    if (!run_return_wait || tu == 0) begin
+      return 1'b0;
+    end
+    return hold_mode[tu_picture[tu - 1]] == HOLD_TU && !tu_returned(tu - 1);
+  endfunction
+
+  function automatic bit blk_held(input int index);
+    int tu;
+    int mode;
+    tu = blk_prior_tu[index];
+    if (!run_return_wait || tu < 0 || tu_returned(tu)) begin
+      return 1'b0;
+    end
+    mode = hold_mode[tu_picture[tu]];
+    return mode == HOLD_TU || (mode == HOLD_EDGE && blk_mem[index][31:28] == 4'd5);
+  endfunction
+
   // CORE RESET REWIND
   // Every picture not yet finished starts again from its first beat, because a core reset loses all of it.
   task automatic core_rewind();
@@ -497,6 +536,7 @@ module recon_tb;
     pred_fire = 1'b0;
     blk_hold_tu = -1;
     return_stall = 0;
+    return_wait = 0;
     pictures_started = restart;
     status_base = restart;
     pictures_checked = restart;
@@ -617,6 +657,9 @@ module recon_tb;
     if (run_latency && blk_hold_tu >= 0 && rec_index <= tu_first_pred[blk_hold_tu]) begin
       return 1'b0;
     end
+    if (blk_held(blk_index)) begin
+      return 1'b0;
+    end
     if (kind == 4'd3 && run_partial) begin
       if (!partial_started) begin
         partial_started = 1'b1;
@@ -677,6 +720,58 @@ module recon_tb;
     end
   endtask
 
+  // RETURN WAIT OWED
+  // The interface gives no bound on the residual of a coded TU. The bench allows it twice the plan's latency for its
+  // size, scaled to MULTS_PER_STAGE, from its last coefficient beat or the last return beat of the TU before,
+  // whichever is later, and only then counts the TU's beats as owed.
+  function automatic longint residual_cycle(input int tu);
+    longint start;
+    int latency;
+    if (!tu_coded[tu]) begin
+      return 0;
+    end
+    start = tu_coef_end_cycle[tu];
+    if (tu > 0 && tu_return_end_cycle[tu - 1] > start) begin
+      start = tu_return_end_cycle[tu - 1];
+    end
+    latency = tu_kind[tu] == KIND_DST ? PLAN_LATENCY_DST : PLAN_LATENCY[tu_size[tu]];
+    return start + 2 * latency * 16 / recon_pkg::MULTS_PER_STAGE;
+  endfunction
+
+  function automatic bit return_wait_owed();
+    int tu;
+    if (rec_index >= pred_index || rec_index >= pred_count) begin
+      return 1'b0;
+    end
+    tu = pred_owner[rec_index];
+    return tu_blk[tu] < blk_index && cycle >= residual_cycle(tu);
+  endfunction
+
+  function automatic string return_beat_name(input int index);
+    logic [31:0] beat;
+    logic [31:0] ctu;
+    string holds [3];
+    string coding;
+    int tu;
+    holds = '{"free", "tu", "edge"};
+    tu = pred_owner[index];
+    coding = "uncoded";
+    if (tu_coded[tu]) begin
+      coding = "coded";
+    end
+    beat = blk_mem[tu_blk[tu]];
+    ctu = '0;
+    for (int i = tu_blk[tu]; i >= 0 && ctu == 0; i--) begin
+      if (blk_mem[i][31:28] == 4'd3) begin
+        ctu = blk_mem[i];
+      end
+    end
+    return $sformatf("TU %0d (picture %0d, hold %s, component %0d, %0dx%0d at (%0d, %0d) in CTU (%0d, %0d), %s) with %0d of its %0d beats returned",
+                     tu, tu_picture[tu], holds[hold_mode[tu_picture[tu]]], beat[27:26], 4 << beat[25:24],
+                     4 << beat[25:24], 4 * beat[23:20], 4 * beat[19:16], ctu[5:0], ctu[13:8],
+                     coding, index - tu_first_pred[tu], tu_last_pred[tu] - tu_first_pred[tu] + 1);
+  endfunction
+
   // CORE STEP
   // Runs at every falling edge of core_clk. The bench changes its inputs only here and judges the
   // handshake of the coming rising edge from values that are stable around it.
@@ -725,13 +820,13 @@ module recon_tb;
       blk_data = blk_mem[blk_index];
     end
     if (!coef_valid && coef_index < coef_count && !(run_stalls && random_percent(30))
-        && tu_released(coef_owner[coef_index])) begin
+        && tu_released(coef_owner[coef_index]) && !tu_held(coef_owner[coef_index])) begin
       coef_valid = 1'b1;
       coef_data = coef_mem[coef_index][63:0];
       coef_last = coef_mem[coef_index][64];
     end
     if (!pred_valid && pred_index < pred_count && !(run_stalls && random_percent(30))
-        && tu_released(pred_owner[pred_index])) begin
+        && tu_released(pred_owner[pred_index]) && !tu_held(pred_owner[pred_index])) begin
       pred_valid = 1'b1;
       pred_data = pred_mem[pred_index];
       if (pred_index == tu_first_pred[pred_owner[pred_index]]) begin
@@ -767,6 +862,23 @@ module recon_tb;
         return_stall_max = return_stall;
         return_stall_beat = rec_index;
         return_stall_cycle = cycle;
+      end
+    end
+
+    // return wait, coded TUs included
+    if (run_return_wait) begin
+      if (rec_valid || !return_wait_owed()) begin
+        return_wait = 0;
+      end else if (return_counted()) begin
+        return_wait++;
+        if (return_wait > return_wait_max) begin
+          return_wait_max = return_wait;
+          return_wait_beat = rec_index;
+        end
+        if (return_wait > RETURN_STALL_LIMIT) begin
+          fail($sformatf("return beat %0d owed for %0d counted edges, limit %0d: %s", rec_index, return_wait,
+                         RETURN_STALL_LIMIT, return_beat_name(rec_index)));
+        end
       end
     end
 
@@ -1489,6 +1601,7 @@ module recon_tb;
   initial begin
     longint ctu_cycles;
     int ctus;
+    string hold;
 
     // bench state
     running = 1'b0;
@@ -1532,6 +1645,9 @@ module recon_tb;
     return_stall_max = 0;
     return_stall_beat = 0;
     return_stall_cycle = 0;
+    return_wait = 0;
+    return_wait_max = 0;
+    return_wait_beat = 0;
     ctus_accepted = 0;
     partial_started = 1'b0;
     partial_start_cycle = 0;
@@ -1585,7 +1701,7 @@ module recon_tb;
     end
     case (test_name)
       "ctu32", "ctu4", "workload", "stalls", "resets", "pictures", "wide", "edges", "order", "idle", "partial",
-      "latency", "wide_rows", "full_hd": ;
+      "latency", "return_wait", "wide_rows", "full_hd": ;
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     run_ctu_rate = test_name == "ctu32" || test_name == "ctu4" || test_name == "workload";
@@ -1595,15 +1711,35 @@ module recon_tb;
     run_partial = test_name == "partial";
     run_order = test_name == "order";
     run_latency = test_name == "latency";
+    run_return_wait = test_name == "return_wait";
     run_polling = !run_ctu_rate && !run_idle && !run_partial;
     status_hold = run_partial;
     load_case();
+
+    // return holds
+    // Pictures alternate between HOLD_TU and HOLD_EDGE unless +hold gives one for all.
+    hold = "";
+    void'($value$plusargs("hold=%s", hold));
+    if (!(hold inside {"", "tu", "edge", "free"})) begin
+      fail($sformatf("unknown hold %s", hold));
+    end
+    for (int p = 0; p < MAX_PICTURES; p++) begin
+      hold_mode[p] = p % 2 == 0 ? HOLD_TU : HOLD_EDGE;
+      if (hold != "") begin
+        hold_mode[p] = hold == "tu" ? HOLD_TU : (hold == "edge" ? HOLD_EDGE : HOLD_FREE);
+      end
+    end
+
     cycle_limit = 100000 + longint'(ctu_count) * (run_stalls ? 120000 : 40000);
     if (run_partial) begin
       cycle_limit += longint'(ctu_count) * PARTIAL_CTU_CYCLES;
     end
     if (run_idle) begin
       cycle_limit += longint'(IDLE_WINDOW_NS / period_ns);
+    end
+    // A held upstream can leave every return beat waiting its full bound.
+    if (run_return_wait) begin
+      cycle_limit += longint'(pred_count) * (RETURN_STALL_LIMIT + 1);
     end
     $display("test %s, seed %0d, period %0.6f ns, limit %0d cycles", test_name, seed, period_ns, cycle_limit);
     running = 1'b1;
@@ -1710,6 +1846,13 @@ module recon_tb;
     if (run_partial) begin
       $display("FIGURE partial_start_ns %0.3f", partial_start_ns);
       $display("FIGURE partial_end_ns %0.3f", partial_start_ns + real'(ctu_count * PARTIAL_CTU_CYCLES) * period_ns);
+    end
+    if (run_return_wait && return_wait_max > 0) begin
+      $display("longest owed return wait %0d edges at return beat %0d, %s", return_wait_max, return_wait_beat,
+               return_beat_name(return_wait_beat));
+    end
+    if (run_return_wait) begin
+      $display("FIGURE return_wait_max %0d", return_wait_max);
     end
     return_stall_verdict();
     if (!failed) begin
