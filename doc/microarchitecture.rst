@@ -157,6 +157,16 @@ in that same cycle, so its read takes the core result directly. Every other
 store write comes at least two steps ahead of its reader, which holds while a
 level-2 round takes two or more chunks (``LANES`` up to 7).
 
+At 12 multipliers each group has three lanes, so a level-3 round of 16 inputs
+has one input over five whole chunks. The last chunk of each even round also
+starts the odd round after it. Lane 0 forms the odd round's input-0 product,
+and lane 1 forms the even round's input 0 with the difference of the two
+coefficients, so the chunk still sums to the even round's output. The
+multiply-accumulate reduces lane 0's rows apart and keeps that pair. The
+first step of the odd round adds its carry row in the product tree and its
+sum row at the accumulate, so a 32-point column takes 2 + 6 + 22 = 30 steps
+against 2 + 6 + 24 without the split. At 16 multipliers the split is off.
+
 A difference band leaves one cycle after its sum band. The issue rule keeps
 the next output step at least two cycles behind a difference step, so the
 registered difference is still held when it is needed.

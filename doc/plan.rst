@@ -103,7 +103,7 @@ Sizing parameter
 ``MULTS_PER_STAGE`` in ``recon_pkg`` is the number of general 16x8
 multipliers in each 1D transform stage, planned at 16 and accepted from 12 to
 16. Going from 16 to 12 removes about 4 x 2 x 400 = 3,200 cells and stretches
-the transform by a third. The testbench reads it from the package and prints
+a 32-point column from 21 to 30 steps. The testbench reads it from the package and prints
 it as ``FIGURE multipliers``. It stays at 12, the end of the range nearest
 the estimate.
 
@@ -152,12 +152,18 @@ Specified rate          6,400 / 9,191                      70% at 4K60
 
 A 32-point partial butterfly needs 342 multiplications a column (256 for the
 odd part, then 64, 16 and 6 for the even parts). One stage of an NxN TU
-therefore takes N x (multiplications a column) / MULTS_PER_STAGE cycles.
+therefore takes N x (multiplications a column) / MULTS_PER_STAGE cycles. The
+32x32 stage at 12 multipliers is counted in steps of the schedule instead.
+The four multiplier groups take each butterfly level in chunks of three lanes,
+so level 1 takes 2 steps, level 2 takes 6 and level 3 takes 22, because the
+last chunk of each even level-3 round also starts the next round. A column
+then takes 30 steps, against 28 with every multiplier busy, and the stage
+32 x 30 = 960 cycles.
 
 ====== ======================== ========= ========== =================
 TU     Multiplications a column Stage, 16 Stage, 12  Coefficient beats
 ====== ======================== ========= ========== =================
-32x32  342                      684       912        256
+32x32  342                      684       960        256
 16x16  86                       86        115        64
 8x8    22                       11        15         16
 4x4    6 (16 for the DST)       2 (4)     2 (6)      4
@@ -175,9 +181,9 @@ coefficient beats, 4 a TU.
 =============================== ==== ============================ ============== ==============
 CTU                             TUs  Arithmetic (16, o = 0)       16 multipliers 12 multipliers
 =============================== ==== ============================ ============== ==============
-32x32 TUs (4 luma, 8 chroma)    12   4 x (684 + 684 + 86)         5,816 to 5,948 7,756 to 7,888
+32x32 TUs (4 luma, 8 chroma)    12   4 x (684 + 684 + 86)         5,816 to 5,948 8,140 to 8,272
 4x4 TUs                         384  384 x 4                      1,536 to 5,760 2,176 to 6,400
-Mixed (one quadrant each of     159  same stage model, per TU     3,086 to 4,835 4,027 to 5,776
+Mixed (one quadrant each of     159  same stage model, per TU     3,086 to 4,835 4,123 to 5,872
 32x32, 16x16, 8x8, 4x4 TUs)
 =============================== ==== ============================ ============== ==============
 
@@ -189,7 +195,7 @@ the 32x32 CTU. The DST is counted in its direct form.
   5,760 / 384 = 15 cycles a 4x4 TU, and 4 of them are coefficient beats.
 * The worst case at 16 multipliers is the 32x32 CTU at 5,948 cycles, a margin
   of 7% on 6,400. At 12 multipliers the locked goal allows 6,400 x 16 / 12 =
-  8,533 cycles, and the worst case is 7,888. Both stay under 9,191 for 4K60.
+  8,533 cycles, and the worst case is 8,272. Both stay under 9,191 for 4K60.
 
 The other units run in parallel with the transform and stay well under it.
 
@@ -621,11 +627,11 @@ rebuilt full-10's routed database exactly and added the slew pass.
 ================================= ============= ================ ================= ==========================
 Figure                            Limit         Plan estimate    Measured          Run
 ================================= ============= ================ ================= ==========================
-ctu_cycles, 32x32 TUs             9,191         5,816 to 5,948   7,652 (12 mult.)  ``ctu32``
+ctu_cycles, 32x32 TUs, all coded  9,191         5,816 to 5,948   8,212 (12 mult.)  ``ctu32``
 ctu_cycles, 4x4 TUs               9,191         1,536 to 5,760   3,140 (12 mult.)  ``ctu4``
-ctu_cycles, mixed                 9,191         3,086 to 4,835   5,102 (12 mult.)  ``workload``
-Worst CTU scaled to 16 mult.      6,400         5,948            5,739             ``ctu32``
-Latency by TU size, 4/8/16/32     none          see Throughput   32/56/171/1,112   ``latency``
+ctu_cycles, mixed                 9,191         3,086 to 4,835   4,943 (12 mult.)  ``workload``
+Worst CTU scaled to 16 mult.      6,400         5,948            6,159             ``ctu32``
+Latency by TU size, 4/8/16/32     none          see Throughput   32/56/171/1,044   ``latency``
 Synthesized cells at 16 mult.     156,000       54,000           133,641           synth-1
 Synthesized cells at 12 mult.     156,000       54,000           111,079           full-5 synthesis
 Placed cells                      116,656       111,079 + 5,577  113,544           full-11, own script

@@ -168,7 +168,7 @@ Run           Longest Where
 ``ctu32``     0       every TU is coded, so no beat is owed
 ``ctu4``      28      luma 4x4 TU at (48, 24)
 ``workload``  50      Cb 16x16 TU at (16, 16)
-``stalls``    19      Cb 16x16 TU at (16, 0)
+``stalls``    23      Cb 16x16 TU at (16, 0)
 ``resets``    37      Cr 8x8 TU at (16, 24)
 ``pictures``  42      Cr 8x8 TU at (24, 8) in the third picture
 ``wide``      39      luma 4x4 TU at (36, 4)
@@ -185,8 +185,9 @@ Run           Longest Where
 Two rules change these figures. In ``pictures`` the third return beat of
 the third picture's first TU is owed for 153 edges, because the deblocking
 unit first finishes the second picture, and only 3 of them come after that
-picture's last output beat. In ``stalls`` the longest stall is 26 edges when
-output stall edges are counted as well. With ``RETURN_STALL_LIMIT`` set to
+picture's last output beat. In ``stalls`` the longest stall was 26 edges, against
+19 by the rule, when output stall edges were counted as well, on the
+transform schedule before the level-3 split. With ``RETURN_STALL_LIMIT`` set to
 10, ``pictures`` ends in ``BENCH FAIL return beat owed for 42 counted edges
 at return beat 5082``.
 
@@ -268,7 +269,7 @@ TU           TUs   Latency (cycles) Figure
 4x4 DST      46    39               ``tu_latency_4_dst``
 8x8          23    56               ``tu_latency_8``
 16x16        10    171              ``tu_latency_16``
-32x32        4     1,112            ``tu_latency_32``
+32x32        4     1,044            ``tu_latency_32``
 ============ ===== ================ =====================
 
 Clock-gate timing

@@ -99,6 +99,8 @@ module recon_butterfly_stage
   logic step_output;
   logic step_diff;
   logic capture_core;
+  logic step_split;
+  logic step_after;
   logic need_start;
   logic can_issue;
   logic issue;
@@ -112,7 +114,7 @@ module recon_butterfly_stage
       case (step_level)
         2'd1: chunks_minus_one = 3'(level_chunks(1) - 1);
         2'd2: chunks_minus_one = 3'(level_chunks(2) - 1);
-        default: chunks_minus_one = 3'(level_chunks(3) - 1);
+        default: chunks_minus_one = SPLIT && step_round[0] ? 3'(SPLIT_CHUNK - 1) : 3'(level_chunks(3) - 1);
       endcase
       case (step_level)
         2'd1: rounds_minus_one = 2'd0;
@@ -141,6 +143,11 @@ module recon_butterfly_stage
   assign step_output = cur_core_out || cur_identity || (cur_lanes && last_chunk && (cur_dst || top));
   assign step_diff = !cur_dst && cur_lanes && last_chunk && top;
   assign capture_core = cur_core_out || cur_identity || (cur_mode == MODE_DCT && step_first);
+
+  // An even level-3 round ends with a split chunk, and the odd round after it
+  // starts from the product held there.
+  assign step_split = SPLIT && step_level == 2'd3 && !step_round[0] && step_chunk == 3'(SPLIT_CHUNK);
+  assign step_after = SPLIT && step_level == 2'd3 && step_round[0] && step_chunk == 3'd0;
 
   assign need_start = STAGE == 1 && step_first && cur_vector == 5'd0;
 
@@ -372,6 +379,8 @@ module recon_butterfly_stage
       .product_enable    (advance && tag1.job),
       .accumulate_enable (advance && tag2.job),
       .first_next        (tag_next.first),
+      .split_next        (step_split),
+      .after_next        (step_after),
       .operand_next      (lane_operands),
       .digits_next       (group_digits[g]),
       .top_negs_next     (top_negs_next[g]),

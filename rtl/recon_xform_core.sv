@@ -110,9 +110,8 @@ module recon_xform_core
       .LIVE     (live()),
       .CONSTANT (constant(out))
     ) u_csa (
-      .rows  (rows),
-      .sum   (sum),
-      .carry (carry)
+      .rows    (rows),
+      .reduced ({carry, sum})
     );
 
     // The identity path puts its rounding offset in the carry row.

@@ -1,25 +1,25 @@
-// Carry-save reduction of a set of rows to a sum row and a carry row.
+// Carry-save reduction of a set of rows to LEFT rows, by default a sum row and a carry row.
 module recon_xform_csa #(
   parameter int WIDTH = 26,
   parameter int ROWS = 14,
   parameter logic [ROWS*WIDTH-1:0] LIVE = '1,  // row bits that can be nonzero, row 0 lowest
-  parameter logic [WIDTH-1:0] CONSTANT = '0
+  parameter logic [WIDTH-1:0] CONSTANT = '0,
+  parameter int LEFT = 2                        // rows that the reduction stops at
 ) (
   input  logic [ROWS-1:0][WIDTH-1:0] rows,
-  output logic [WIDTH-1:0] sum,
-  output logic [WIDTH-1:0] carry
+  output logic [LEFT-1:0][WIDTH-1:0] reduced
 );
 
-  // The constant joins as one more row. The live masks carry known zeros
-  // into this module, which synthesis keeps as a hierarchy of its own.
-  localparam int ALL = ROWS + 1;
+  // A nonzero constant joins as one more row. The live masks carry known
+  // zeros into this module, which synthesis keeps as a hierarchy of its own.
+  localparam int ALL = CONSTANT == '0 ? ROWS : ROWS + 1;
 
   // Each level replaces every three rows by a sum and a carry row.
   function automatic int rows_after(input int levels);
     int count;
     count = ALL;
     for (int k = 0; k < levels; k++) begin
-      if (count > 2) begin
+      if (count > LEFT) begin
         count = 2 * (count / 3) + count % 3;
       end
     end
@@ -30,7 +30,7 @@ module recon_xform_csa #(
     int levels;
     levels = 0;
     for (int k = 0; k < ALL; k++) begin
-      if (rows_after(levels) > 2) begin
+      if (rows_after(levels) > LEFT) begin
         levels++;
       end
     end
@@ -73,7 +73,8 @@ module recon_xform_csa #(
     end
   end
 
-  assign sum = g_level[DEPTH].g_row[0].value;
-  assign carry = g_level[DEPTH].g_row[1].value;
+  for (genvar k = 0; k < LEFT; k++) begin : g_reduced
+    assign reduced[k] = g_level[DEPTH].g_row[k].value;
+  end
 
 endmodule

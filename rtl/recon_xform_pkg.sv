@@ -84,6 +84,24 @@ package recon_xform_pkg;
   localparam int DST_CHUNKS = (4 + LANES - 1) / LANES;
   localparam int MAX_CHUNKS = level_chunks(3);
 
+  // LEVEL-3 SPLIT
+  // When a level-3 round has one input over whole chunks, the last chunk of
+  // an even round also starts the odd round after it. Lane 0 forms the odd
+  // round's input-0 product, which the multiply-accumulate holds for the next
+  // step, and lane 1 forms input 0 with the difference of the two
+  // coefficients, so the chunk still sums to its own output. The odd round
+  // then takes SPLIT_CHUNK chunks instead of SPLIT_CHUNK + 1.
+  localparam bit SPLIT = 16 % LANES == 1;
+  localparam int SPLIT_CHUNK = 15 / LANES;
+
+  // Level-3 input of a lane in a chunk that the split leaves whole.
+  function automatic int split_input(input int lane, input int chunk);
+    if (lane == 0) begin
+      return LANES * (chunk + 1);
+    end
+    return LANES * chunk + lane;
+  endfunction
+
   // Odd-part coefficient of level s (S = 4 << s points) for input j and output k.
   function automatic logic signed [7:0] odd_coef(input int level, input int j, input int k);
     int half;
@@ -109,6 +127,18 @@ package recon_xform_pkg;
     if (dst == 1) begin
       if (j < 4 && round == 0) begin
         return dst4(j, group);
+      end
+      return 8'sd0;
+    end
+    if (level == 3 && SPLIT) begin
+      if (chunk < SPLIT_CHUNK) begin
+        return odd_coef(3, split_input(lane, chunk), 4 * round + group);
+      end
+      if (chunk == SPLIT_CHUNK && round % 2 == 0 && lane == 0) begin
+        return odd_coef(3, 0, 4 * round + 4 + group);
+      end
+      if (chunk == SPLIT_CHUNK && round % 2 == 0 && lane == 1) begin
+        return odd_coef(3, 0, 4 * round + group) - odd_coef(3, 0, 4 * round + 4 + group);
       end
       return 8'sd0;
     end
@@ -145,16 +175,34 @@ package recon_xform_pkg;
     return rom;
   endfunction
 
-  // Lanes of one group whose top Booth digit is negative.
+  // First step of an odd level-3 round after a split, indexed as lane_coef.
+  function automatic bit after_split(input int index);
+    int dst;
+    int level;
+    int round;
+    int chunk;
+    dst = (index >> 7) & 1;
+    level = (index >> 5) & 3;
+    round = (index >> 3) & 3;
+    chunk = index & 7;
+    return SPLIT && dst == 0 && level == 3 && round % 2 == 1 && chunk == 0;
+  endfunction
+
+  // Lanes of one group whose top Booth digit is negative. The first step
+  // after a split also counts the top digit of the product held from it.
   function automatic logic [767:0] top_neg_rom(input int group);
     logic [767:0] rom;
     rom = '0;
     for (int index = 0; index < 256; index++) begin
       int count;
+      logic [2:0] digit;
       count = 0;
       for (int lane = 0; lane < LANES; lane++) begin
-        logic [2:0] digit;
         digit = booth_digit(lane_coef(group, lane, index), 3);
+        count += int'(digit[2]);
+      end
+      if (after_split(index)) begin
+        digit = booth_digit(lane_coef(group, 0, index - 8 + SPLIT_CHUNK), 3);
         count += int'(digit[2]);
       end
       rom[index * 3 +: 3] = 3'(count);
@@ -181,6 +229,12 @@ package recon_xform_pkg;
       if (dst == 1) begin
         if (j < 4 && size == 0) begin
           rom[index * 6 +: 6] = {1'b1, 5'(j)};
+        end
+      end else if (level == 3 && size == 3 && SPLIT) begin
+        if (chunk < SPLIT_CHUNK) begin
+          rom[index * 6 +: 6] = {1'b1, 5'(2 * split_input(lane, chunk) + 1)};
+        end else if (chunk == SPLIT_CHUNK && lane < 2) begin
+          rom[index * 6 +: 6] = {1'b1, 5'd1};
         end
       end else if (level >= 1 && level <= size && j < (2 << level)) begin
         row = (2 * j + 1) << (size - level);

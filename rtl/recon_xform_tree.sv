@@ -18,9 +18,8 @@ module recon_xform_tree #(
     .LIVE     (LIVE),
     .CONSTANT (CONSTANT)
   ) u_csa (
-    .rows  (rows),
-    .sum   (sum),
-    .carry (carry)
+    .rows    (rows),
+    .reduced ({carry, sum})
   );
 
   assign total = sum + carry;
