@@ -232,7 +232,7 @@ slew_swap_run $::env(RESULTS_DIR)/5_4_eco_slew.spef
 # LEAKAGE
 # Threshold swaps to slower flavours where slack allows, on the same parasitics (flow/leakage_swap.tcl).
 source [file join $recon_flow leakage_swap.tcl]
-leakage_swap_run
+leakage_swap_run $::env(RESULTS_DIR)/5_4_eco_slew.spef
 
 # FILL AND SUPPLY
 filler_placement $::env(FILL_CELLS)

@@ -11,6 +11,6 @@ set ::clock_tree_built 1
 source $::env(RECON_SDC)
 set_propagated_clock [all_clocks]
 slew_swap_extract $::env(RESULTS_DIR)/5_6_leakage.spef
-leakage_swap_run
+leakage_swap_run $::env(RESULTS_DIR)/5_6_leakage.spef
 write_db $::env(RESULTS_DIR)/5_route.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc

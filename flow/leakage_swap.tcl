@@ -4,17 +4,18 @@
 # its LVT flavour, which leaks about six times its RVT one. Every standard cell off the clock
 # network whose setup slack at the slow corner leaves room is swapped to the next slower threshold
 # flavour of the same cell (SL to L, L to R). The flavours share their footprint and pin shapes, so
-# no wire changes, and the parasitics read for the slew pass serve here too.
+# no wire changes, and the extraction read for the slew pass serves here too. It is read again after
+# every batch of swaps.
 #
-# Swaps go in rounds from the largest slack down. After each round every swapped cell is judged
-# again: a cell whose worst setup slack falls under LEAKAGE_SETUP_MARGIN ps, whose hold slack at the
+# Swaps go in rounds from the largest slack down (200, 120, 80 and 50 ps). After each round every
+# swapped cell is judged again: a cell whose worst setup slack falls under LEAKAGE_SETUP_MARGIN ps, whose hold slack at the
 # fast corner falls under the smaller of its old value and LEAKAGE_HOLD_MARGIN ps, or which drives a
 # pin within 3% of its slew or capacitance limit at the slow corner goes back, until none is left.
 # The pass fails when the design's setup or hold WNS ends below the lower of its starting value and
 # the margin.
 #
 # Sourced by flow/eco.tcl after the slew pass, and by flow/leakage_stage.tcl on a database that the
-# ECO has already written. It expects the parasitics read on both corners.
+# ECO has already written. It expects the parasitics of the extraction spef read on both corners.
 
 proc leakage_slower {master_name} {
   foreach {from to} {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R} {
@@ -34,11 +35,18 @@ proc leakage_faster {master_name} {
   return ""
 }
 
-# Worst setup and hold slack in ps over the signal pins of an instance, clock pins left out.
+# Worst setup and hold slack in ps over the signal pins of an instance, clock pins left out. The
+# instance is found by its exact name, because a pattern would read the brackets of a register name
+# as a character class and find no pin (on a trial, unchecked registers then lost 890 ps).
 proc leakage_slacks {inst_name} {
+  set cell [sta::find_instance $inst_name]
+  if {$cell eq "NULL" || $cell eq ""} {
+    error "leakage: no instance $inst_name in the timer"
+  }
   set setup 1e30
   set hold 1e30
-  foreach pin [get_pins -quiet $inst_name/*] {
+  set pins 0
+  foreach pin [get_pins -of_objects $cell] {
     if {[get_property $pin is_clock]} {
       continue
     }
@@ -46,6 +54,7 @@ proc leakage_slacks {inst_name} {
     if {$direction ne "input" && $direction ne "output"} {
       continue
     }
+    incr pins
     set max [get_property $pin slack_max]
     set min [get_property $pin slack_min]
     if {$max ne "" && $max ne "INF" && $max < $setup} {
@@ -54,6 +63,9 @@ proc leakage_slacks {inst_name} {
     if {$min ne "" && $min ne "INF" && $min < $hold} {
       set hold $min
     }
+  }
+  if {$pins == 0} {
+    error "leakage: no signal pin on $inst_name"
   }
   return [list $setup $hold]
 }
@@ -93,9 +105,12 @@ proc leakage_limit_drivers {margin_pct} {
         if {$slack >= $limit * $margin_pct / 100.0} {
           continue
         }
-        set pin [get_pins -quiet $pin_name]
+        set pin [sta::find_pin $pin_name]
+        if {$pin eq "NULL" || $pin eq ""} {
+          set pin [get_ports -quiet [string map {[ \\[ ] \\]} $pin_name]]
+        }
         if {[llength $pin] != 1} {
-          continue
+          error "leakage: no pin or port $pin_name"
         }
         set net [get_nets -quiet -of_objects $pin]
         foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
@@ -109,12 +124,19 @@ proc leakage_limit_drivers {margin_pct} {
   return [lsort -unique $drivers]
 }
 
-proc leakage_swap_run {} {
+# The extraction read again on both corners. A swap leaves the timer without parasitics on the nets
+# of the swapped cell (on a trial, clock arrivals then moved by 15 ps), and the wires are unchanged.
+proc leakage_parasitics {spef} {
+  read_spef_flat $spef -corner slow
+  read_spef_flat $spef -corner fast
+}
+
+proc leakage_swap_run {spef} {
   set block [ord::get_db_block]
   set db [ord::get_db]
   set setup_margin [expr {[info exists ::env(LEAKAGE_SETUP_MARGIN)] ? $::env(LEAKAGE_SETUP_MARGIN) : 10}]
   set hold_margin [expr {[info exists ::env(LEAKAGE_HOLD_MARGIN)] ? $::env(LEAKAGE_HOLD_MARGIN) : 5}]
-  set steps [expr {[info exists ::env(LEAKAGE_STEPS)] ? $::env(LEAKAGE_STEPS) : {200 120 80 50 30}}]
+  set steps [expr {[info exists ::env(LEAKAGE_STEPS)] ? $::env(LEAKAGE_STEPS) : {200 120 80 50}}]
 
   set setup_start [sta::worst_slack_cmd max]
   set hold_start [sta::worst_slack_cmd min]
@@ -133,14 +155,25 @@ proc leakage_swap_run {} {
     if {[leakage_slower [$master getName]] eq ""} {
       continue
     }
-    set on_clock 0
+    # The timer's clock network is the test: not every net of the tree carries the CLOCK type (on
+    # a trial without it, swapped tree cells left hold at -155 ps).
+    set on_clock [string match "ICG*" [$master getName]]
+    set cell [sta::find_instance [$inst getName]]
+    if {$cell eq "NULL" || $cell eq ""} {
+      error "leakage: no instance [$inst getName] in the timer"
+    }
+    foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+      if {[get_property $pin is_clock]} {
+        set on_clock 1
+      }
+    }
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && [$iterm isOutputSignal] && [$net getSigType] eq "CLOCK"} {
         set on_clock 1
       }
     }
-    if {[string match "ICG*" [$master getName]] || $on_clock} {
+    if {$on_clock} {
       continue
     }
     lappend candidates [$inst getName]
@@ -173,6 +206,7 @@ proc leakage_swap_run {} {
       }
       lappend swapped $inst_name
     }
+    leakage_parasitics $spef
 
     # REVERT
     set reverted 0
@@ -197,6 +231,9 @@ proc leakage_swap_run {} {
         set swapped [lreplace $swapped $index $index]
         incr undone
       }
+      if {$undone > 0} {
+        leakage_parasitics $spef
+      }
       incr reverted $undone
       if {$undone == 0} {
         break
@@ -205,8 +242,9 @@ proc leakage_swap_run {} {
     foreach inst_name $swapped {
       dict incr kept $inst_name
     }
-    utl::info FLW 982 [format "leakage: step %s ps, %d swaps kept, %d reverted, %.4f mW" \
-      $step [llength $swapped] $reverted [leakage_total]]
+    utl::info FLW 982 [format "leakage: step %s ps, %d swaps kept, %d reverted, %.4f mW, setup WNS %.1f ps, hold WNS %.1f ps" \
+      $step [llength $swapped] $reverted [leakage_total] [expr {[sta::worst_slack_cmd max] * 1e12}] \
+      [expr {[sta::worst_slack_cmd min] * 1e12}]]
   }
 
   # RESULT
