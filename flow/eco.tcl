@@ -234,6 +234,10 @@ slew_swap_run $::env(RESULTS_DIR)/5_4_eco_slew.spef
 source [file join $recon_flow leakage_swap.tcl]
 leakage_swap_run $::env(RESULTS_DIR)/5_4_eco_slew.spef
 
+# A slower driver can still leave a pin over the slew limit (11 pins of up to 344 ps at SS on
+# full-12), so the slew pass runs once more on the swapped design.
+slew_swap_run $::env(RESULTS_DIR)/5_4_eco_slew_leakage.spef
+
 # FILL AND SUPPLY
 filler_placement $::env(FILL_CELLS)
 check_placement
