@@ -113,8 +113,9 @@ proc leakage_limit_drivers {margin_pct} {
           error "leakage: no pin or port $pin_name"
         }
         set net [get_nets -quiet -of_objects $pin]
+        # Database names, which keep the brackets of register names escaped.
         foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
-          lappend drivers [get_full_name [get_cells -of_objects $driver]]
+          lappend drivers [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getName]
         }
       } elseif {![regexp {^\s*(max slew|max capacitance|Pin|Slew|Capacitance)} $line]} {
         error "leakage: unparsed line in the limit report: '$line'"

@@ -114,10 +114,12 @@ proc slew_swap_run {spef} {
         lappend left "$pin_name $slew (no single driver pin)"
         continue
       }
+      # The timer's names of registers carry brackets that the database keeps escaped, so the
+      # database objects come from the timer's, not by name.
       set inst_name [get_full_name [get_cells -of_objects $driver_pins]]
-      set inst [$block findInst $inst_name]
-      set dbnet [$block findNet [get_full_name $net]]
-      if {$inst eq "NULL" || $dbnet eq "NULL"} {
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $driver_pins]]
+      set dbnet [sta::sta_to_db_net $net]
+      if {$inst eq "NULL" || $inst eq "" || $dbnet eq "NULL" || $dbnet eq ""} {
         lappend left "$pin_name $slew (driver $inst_name not in the database)"
         continue
       }
@@ -125,7 +127,7 @@ proc slew_swap_run {spef} {
         lappend left "$pin_name $slew (clock net)"
         continue
       }
-      dict set drivers $inst_name "$pin_name $slew"
+      dict set drivers [$inst getName] "$pin_name $slew"
     }
     if {[dict size $drivers] == 0} {
       break
