@@ -6,15 +6,14 @@ between the entropy and prediction partition on its west side and the frame
 writeback engine on its east side, and runs at 1.125 GHz. Its port behaviour
 is specified in the Interface of recon, and its budgets in the Plan of recon.
 
-The figures here belong to release 1.1 (commit 5d0829b), whose
-clean-checkout ``make signoff`` (run full-11) built the routed database
-``base_eco``. The power, the views, the Liberty table and the sign-off
-figures come from full-11's own run, and the clock latency by corner and the
-port slack from ``scripts/clock_latency.sh`` on its final database with the
-sign-off command's own extraction. Where a figure comes from an earlier
-layout, the text names it. The database meets setup and hold in both modes
-at every corner, the clock tree meets the specification's insertion delay
-and skew on both clocks, and the sign-off command gave SIGNOFF PASS on it.
+The figures here belong to release 1.2 (commit 76cf46e, run full-12,
+routed database ``base_eco``) where the text names full-12: the power, the
+IR drop and the sign-off margins. The clock latency by corner, the port slack
+and the Liberty port table were measured on release 1.1 (commit 5d0829b, run
+full-11) and were not measured again on full-12, whose netlist and placement
+are new. The full-12 database meets setup and hold in both modes at every
+corner, its clock tree meets the specification's insertion delay and skew on
+both clocks, and the sign-off command gave SIGNOFF PASS on it.
 The outline, the pin sides and the supply straps are fixed by the flow.
 
 Outline and pins
@@ -228,7 +227,7 @@ Power and supply
 
 The table gives the power of each case on the routed netlist with its
 parasitics, from the bench's ``workload``, ``idle`` and ``partial`` (1080p60)
-runs (full-11, ``make power-ratio`` in its ``make signoff``). The SRAMs are
+runs (full-12, ``make power-ratio`` in its ``make signoff``). The SRAMs are
 left out of the measured figures, and their column is an estimate of 2 mW a
 macro at full load scaled by chip-enable time, from a typical-only model.
 Share is the cells' power against full load at the same corner. All other
@@ -237,12 +236,12 @@ figures are in mW.
 ========= ====== ===== ========= ===== ======= ===== ========= =====
 Case      Corner Clock Registers Logic Leakage Cells Share     SRAM
 ========= ====== ===== ========= ===== ======= ===== ========= =====
-Full load TT     16.46 5.06      5.16  0.49    27.16 100%      18.00
-Full load SS     14.60 4.14      4.33  3.27    26.34 100%      18.00
-Idle      TT     1.39  0.12      0.00  0.63    2.13  7.85%     0
-Idle      SS     1.23  0.10      0.00  4.21    5.54  21.04%    0
-1080p60   TT     4.21  1.00      0.94  0.53    6.67  24.58%    2.57
-1080p60   SS     3.75  0.82      0.78  3.58    8.93  33.89%    2.57
+Full load TT     15.93 5.00      4.81  0.22    25.96 100%      18.00
+Full load SS     14.12 3.97      3.81  1.51    23.41 100%      18.00
+Idle      TT     1.30  0.12      0.00  0.26    1.68  6.49%     0
+Idle      SS     1.15  0.09      0.00  1.89    3.13  13.38%    0
+1080p60   TT     3.94  0.96      0.84  0.23    5.97  23.00%    2.49
+1080p60   SS     3.50  0.76      0.67  1.65    6.58  28.09%    2.49
 ========= ====== ===== ========= ===== ======= ===== ========= =====
 
 The 1080p60 window is three CTU periods of the stream: a 1920 x 1080 frame
@@ -251,9 +250,11 @@ is 30 x 17 = 510 CTUs, so at 60 frames a second one CTU arrives every
 bench issues one CTU a period, so the window has the stream's mean power,
 though it is far shorter than the 16.7 ms frame time.
 
-The idle and 1080p60 limits (15% and 40%) are judged at TT, for the reason
-given in the plan's Power section. At SS leakage makes up most of the idle
-figure, and idle is 21.08% of full load there, above 15%.
+The idle and 1080p60 limits (15% and 40%) are judged at SS, where they stand.
+At SS leakage makes up most of the idle figure. The timing ECO's leakage pass
+moves every cell off the clock network that has the setup slack to a slower
+threshold flavour, which took the standard-cell leakage at SS from 3.09 mW to
+1.51 mW on full-12.
 
 The supply enters on 30 vertical M9 straps, 1.6 um wide, running y 1.07 to
 160.66 um. VSS straps start at x = 2.28 um and VDD straps at x = 5.48 um,
@@ -263,13 +264,12 @@ M2 rails. The M9 obstruction of the LEF covers the straps, so the SoC must
 join them end-on at the north and south edges, with its own M9 straps of the
 same width on the same x positions.
 
-The sign-off IR check of full-11 (static, with the SRAMs as their Liberty
-states them, ideal supplies at the 15 M9 pin shapes of each net) found the
-worst drop on VDD at the column SRAM, 11.2 mV (1.60%), and on VSS at a clock
-buffer of the transpose memory, 10.5 mV (1.51%). The sign-off run put the
-whole block at 73.3 mW for that check, 46.1 mW of it in the SRAM models. Of
-the 3% a rail that the specification allows, the block takes 1.60% on VDD
-and 1.51% on VSS, and the rest is left to the SoC grid up to our pins.
+The sign-off IR check of full-12 (static, with the SRAMs as their Liberty
+states them, ideal supplies at the 15 M9 pin shapes of each net) found a
+worst drop of 11.2 mV (1.60%), against the 3% a rail that the specification
+allows. The sign-off run put the whole block at 72.1 mW for that check, 46.1
+mW of it in the SRAM models. The rest of the 3% is left to the SoC grid up to
+our pins.
 
 Scan and modes
 --------------
@@ -282,16 +282,16 @@ all gates are open in shift.
 ===== ====== ============ =====================================
 Chain Flops  At scan_out  Clock
 ===== ====== ============ =====================================
-0-6   2,347  inverted     ``core_clk``
-7     2,346  as shifted   ``axi_clk`` then ``core_clk``, lockup
+0-6   2,392  as shifted   ``core_clk``
+7     2,391  inverted     ``axi_clk`` then ``core_clk``, lockup
                           latch ``scan_lockup_7_0`` between
 ===== ====== ============ =====================================
 
-The chains hold 18,775 scan flops from ``scan_in[i]`` to ``scan_out[i]``. A
+The chains of full-12 hold 19,135 scan flops from ``scan_in[i]`` to ``scan_out[i]``. A
 chain of odd length arrives inverted, because the scan flop shifts its
-inverted input to QN. A load takes 2,347 cycles (23.5 us at 100 MHz). The
+inverted input to QN. A load takes 2,392 cycles (23.9 us at 100 MHz). The
 SRAMs are not on the chains. The shift simulation passes all eight chains on
-the routed netlist of full-11 (``make scan-sim``, 4,710 shift cycles).
+the routed netlist of full-12 (``make scan-sim``, 4,800 shift cycles).
 
 The flow stitches the chains in placement order and again after the clock
 tree, so that the flops of one clock net follow each other. Chain ends,
@@ -307,7 +307,7 @@ What was not checked or rests on an estimate
   estimate.
 * The SRAMs are the kit's abstract macros, so nothing inside them is checked
   by DRC or LVS.
-* DRC ran on 113 of the die's 561 windows of full-11 and found no marker in
+* DRC ran on 113 of the die's 561 windows of full-12 and found no marker in
   them. The other windows are unchecked, and 55,215 markers of 18 rules that
   the kit's stock blocks break too are not judged by the sign-off command.
 * The platform's extraction rules hold one corner, so ``recon_ss.spef`` and
@@ -315,13 +315,12 @@ What was not checked or rests on an estimate
   on it.
 * There is no SDC for TT, because the reference registers were picked at SS
   and FF only.
-* The power ratios are judged at TT on short windows of the bench (the
+* The power ratios are judged at SS on short windows of the bench (the
   1080p60 window is three CTU periods, not a frame).
-* Setup and hold margins are thin: +3.8 ps setup at SS and +0.7 ps hold at
-  FF on full-11 (release 1.0: +9.2 ps and +4.2 ps). The worst hold path ends
-  on an SRAM input, whose timing model is typical only.
-* The ``rtl`` check of full-11 proves the netlist against the RTL except
-  119 of 58,138 compare points, which rest on 20,000 random cycles, and compares
+* Setup and hold margins are +5.1 ps at SS and +5.5 ps at FF on full-12.
+  Paths into the SRAMs rest on a typical-only timing model.
+* The ``rtl`` check of full-12 proves the netlist against the RTL except
+  119 of 59,218 compare points, which rest on 20,000 random cycles, and compares
   with ``scan_en`` at 0 only.
 * The port slack above was measured in ``func`` only. The ``shift`` budgets
   rest on the sign-off run.

@@ -2,6 +2,55 @@
 Releases of recon
 =================
 
+Release 1.2
+===========
+
+Release 1.2 is commit 76cf46e. The repository carries no tag for it. It
+carries the transform schedule that takes a 32-point column in 30 steps at
+12 multipliers, the all-coded ``ctu32`` rate case, the power ratios judged at
+SS, and the leakage pass of the timing ECO followed by a second slew pass.
+Its database is that of run full-12 (record in runs/full-12.rst), and the
+hand-off views are the ones that run wrote to ``build/views/``.
+
+The block is signed off by the sign-off command at level ``recon`` in both
+modes (``SIGNOFF PASS recon: 28 passed``), with every own script passing:
+setup +5.1 ps at SS, hold +5.5 ps at FF, idle 13.38% and 1080p60 28.09% of
+full load at SS, core_clk 336.8 ps of insertion and 69.1 ps of skew, axi_clk
+293.5 ps and 16.5 ps. The pending list holds one row of the project's own,
+``return_wait``: the return can stall for good when the upstream holds its
+later block-info beats until a TU has returned (README, What is open).
+
+What was run for release 1.2
+----------------------------
+
+* ``make signoff NUM_CORES=14 SIGNOFF_RECORD=1`` from a clean clone of
+  5946dca with an empty build folder, moved forward by fast-forward to
+  918c9e2 during global route (the commits change only the leakage pass,
+  which the timing ECO reads). Synthesis to detailed route, the sign-off
+  extraction, the timing ECO with the slew and leakage passes, finish, GDS,
+  the sign-off command and the own scripts. The sign-off command failed
+  electrical on 11 pins over the slew limit at SS; every own script passed.
+* The clone was moved forward to 76cf46e, and ``make stage-slew
+  VARIANT=base_eco``, ``make stage-finish`` and ``make stage-gds`` ran the
+  second slew pass on the database of the leakage pass and finished it.
+* ``make signoff LAYOUT=0 VARIANT=base_eco NUM_CORES=14 SIGNOFF_RECORD=1`` on
+  that database: SIGNOFF PASS, every own script passing, FULL SIGN-OFF PASS.
+* ``signoff run --only lock,design,bench,coverage,mutants``, the case check,
+  the four-state script, the floorplan check and ``signoff run --early`` on
+  the placed database of the same RTL (the steps of ``make ci`` after its
+  test command) passed. ``make regress`` and ``make formal`` passed on the RTL.
+* ``make return-wait`` fails (listed).
+
+What was not run for release 1.2
+--------------------------------
+
+* A clean-checkout ``make signoff`` of 76cf46e, whose timing ECO runs the
+  second slew pass in its own session rather than in a session of its own.
+* ``.ci/run`` on a clean clone of the release commit before it landed.
+* DRC outside the sampled windows (113 of 561).
+* The SRAM macros were checked through their abstract views and
+  typical-only timing models alone.
+
 Release 1.1
 ===========
 

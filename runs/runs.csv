@@ -27,3 +27,4 @@ full-9,sign-off (release 1.0: clean-checkout make signoff of 3926b57; same datab
 full-10 route,global route (make stage-timing: setup at SS and hold at FF; fourth clock tree),15.6,0,6.2,0,,,
 full-10,sign-off (fourth clock tree; stage by stage from an empty build folder; SIGNOFF FAIL on one data slew pin),3.8,0,0.7,0,0,17583,113544
 full-11,sign-off (release 1.1: clean-checkout make signoff of 5d0829b; fourth clock tree and the slew pass; SIGNOFF PASS),3.8,0,0.7,0,0,17583,113544
+full-12,sign-off (clean-checkout make signoff of 918c9e2 through the ECO with the leakage pass; second slew pass by make stage-slew at 76cf46e; SIGNOFF PASS),5.1,0,5.5,0,0,17851,114729

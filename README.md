@@ -7,72 +7,75 @@ west, returns the unfiltered reconstruction to the west for intra prediction,
 and sends deblocked samples east in CTU order. It holds nine SRAM macros: six
 line buffers, two transpose memories and one column buffer.
 
-![routed database of full-11 (release 1.1) by unit, with the nine SRAMs](runs/full-11.png)
+![routed database of full-12 by unit, with the nine SRAMs](runs/full-12.png)
 
-**Status: SIGNOFF PASS at level `recon`, release 1.1 (commit 5d0829b), with the clock tree's own targets met; setup and hold margins are thin.**
-full-11 is the clean-checkout `make signoff NUM_CORES=12 SIGNOFF_RECORD=1`
-of 5d0829b with an empty build folder. It carries the fourth clock tree (a
-spine with evenly spaced repeaters and 6 x 2 zones) and, after the timing
-ECO, the slew pass that swaps the driver of any pin within 3% of the slew
-limit at SS to a faster threshold flavour. The sign-off command gave
-`SIGNOFF PASS recon: 28 passed`, every own script passed, and the step
-summary passed (`FULL SIGN-OFF PASS`). On the sign-off command's SS
-extraction the clock tree script gives core_clk 322.4 ps of insertion and
-67.9 ps of skew, and axi_clk 296.0 ps and 23.1 ps, within 350 ps and 80 ps,
-with the port registers within -17.2 and +21.5 ps of the mean. Setup is
-+3.8 ps at SS and hold +0.7 ps at FF, both thin. Record: `runs/full-11.rst`.
+**Status: SIGNOFF PASS at level `recon` on full-12 (RTL and flow of 76cf46e), with the idle and 1080p60 targets met at SS. One interface miss is listed: the return can stall for good when the upstream holds its later block-info beats until a TU has returned (`make return-wait`, below).**
 
-full-11 rebuilt full-10's synthesized, placed, tree-stage, global-route and
-routed databases byte for byte; the slew pass then swapped one inverter
-(`u_deblock/u_engine/_27832_`, RVT to LVT) whose net full-10 had left 4 ps over
-the slew limit. Release 1.0 (3926b57, full-9) stays buildable from its
-commit; its database missed the clock tree's own targets.
+full-12 is the new layout of the present RTL, whose transform takes a
+32-point column in 30 steps at 12 multipliers, so the worst CTU, with every
+TU coded, takes 8,212 cycles (6,159 scaled to 16 multipliers, limit 6,400).
+Its timing ECO ends with a leakage pass that moves every cell off the clock
+network with the setup slack to a slower threshold flavour, and the slew pass
+runs after it. The clean-checkout `make signoff` of 918c9e2 built it to the
+ECO; its sign-off failed slew on 11 pins, which the second slew pass (76cf46e,
+`make stage-slew`) cleared. `make signoff LAYOUT=0` on that database gave
+`SIGNOFF PASS recon: 28 passed`, and every own script passed. A clean-checkout
+run of 76cf46e itself was not made. Record: `runs/full-12.rst`.
+
+Setup is +5.1 ps at SS and hold +5.5 ps at FF. Idle is 13.38% of full load at
+SS and 1080p60 28.09%, against 15% and 40%. core_clk has 336.8 ps of
+insertion and 69.1 ps of skew, axi_clk 293.5 ps and 16.5 ps, within 350 ps and
+80 ps. Release 1.1 (5d0829b, full-11) and release 1.0 (3926b57, full-9) stay
+buildable from their commits.
 
 ## Targets and results
 
-Each figure names its run and commit. full-11 is the clean-checkout
-`make signoff` of 5d0829b (routed database `base_eco`, after the timing ECO
-and the slew pass), the release run of release 1.1; `runs/full-11.rst` is its
-record. Figures measured on another run name it.
+Each figure names its run and commit. full-12 is the clean-checkout
+`make signoff` of 918c9e2 through the timing ECO, the second slew pass of
+76cf46e (`make stage-slew`) and `make signoff LAYOUT=0` on the result (routed
+database `base_eco`); `runs/full-12.rst` is its record. Figures measured on
+another run name it.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Bench on the RTL | every run passes | 16 of 16 items | full-11, 5d0829b |
-| Coverage of lines and branches | 90% each | 100% and 100% | full-11, 5d0829b |
-| Mutants | 26 of 30 and 14 of 20 caught | 30 of 30 and 19 of 20; the survivor (104) proved equivalent under the beat-order assumption (`make formal`) | full-11, 5d0829b |
-| Worst CTU, `bench_max_ctu_cycles` | at most 9,191 | 7,652 (ctu32, 12 multipliers) | full-11, 5d0829b |
-| Worst CTU scaled to 16 multipliers | at most 6,400 | 5,739 | full-11, 5d0829b |
-| Synthesized cells (ceiling 1.5 x 104,000) | at most 156,000 | 111,079 (frozen netlist) | full-11, 5d0829b |
-| Placed cells against the plan's budget | 116,656 | 113,544 on the routed database (ratio 0.973) | full-11, 5d0829b (`make placed-cells`) |
-| Die area goal | at most 52,000 um2 | 51,964 um2 (321.30 x 161.73 um) | full-11, 5d0829b |
+| Bench on the RTL | every run passes | 16 of 16 items | full-12, 76cf46e |
+| Coverage of lines and branches | 90% each | 100% and 100% | full-12, 76cf46e |
+| Mutants | 26 of 30 and 14 of 20 caught | 30 of 30 and 19 of 20; the survivor (104) proved equivalent under the beat-order assumption (`make formal`) | full-12, 76cf46e |
+| Return bound with an upstream that waits on the return | 64 cycles an owed beat | miss: the return stops (`make return-wait`, see What is open) | 76cf46e |
+| Worst CTU, `bench_max_ctu_cycles` | at most 9,191 | 8,212 (ctu32, every TU coded, 12 multipliers) | full-12, 76cf46e |
+| Worst CTU scaled to 16 multipliers | at most 6,400 | 6,159 | full-12, 76cf46e |
+| Synthesized cells (ceiling 1.5 x 104,000) | at most 156,000 | 112,611 | full-12, 76cf46e |
+| Placed cells against the plan's budget | 116,656 | 114,729 on the routed database (ratio 0.983) | full-12, 76cf46e (`make placed-cells`) |
+| Die area goal | at most 52,000 um2 | 51,964 um2 (321.30 x 161.73 um) | full-12, 76cf46e |
 | Setup WNS after placement, SS, ideal clocks | at least -44 ps | -84.1 ps (miss) | place-6, 89f59be |
-| Setup and hold WNS after global route, SS | 0 | +15.6 ps and +22.5 ps | full-10, flow of b10335d (`make stage-timing`; full-11's global-route database is byte-identical) |
-| Hold WNS after global route, FF | 0 | +6.2 ps | full-10, as above |
-| Setup WNS, sign-off, func, SS | 0 | +3.8 ps (+159.5 ps at TT, +212.8 ps at FF) | full-11, 5d0829b |
-| Hold WNS, sign-off, func and shift, FF | 0 | +0.7 ps (+26.8 ps at SS, +15.3 ps at TT) | full-11, 5d0829b |
-| Clock-gated flops | at least 90% | 99.47% (18,676 of 18,775) | full-11, 5d0829b (`make gating-share`) |
-| SLVT cells | at most 32% | 22.38% | full-11, 5d0829b (`make gating-share`) |
-| Scan chains | 8, balanced, shifting | 8 chains, seven of 2,347 flops and one of 2,346; the shift simulation passes on the routed netlist (4,710 cycles) | full-11, 5d0829b (`make scan-sim`) |
-| Insertion delay, core_clk and axi_clk, routed, SS | 350 ps | 322.4 ps and 296.0 ps over all sinks with the SRAM clock pins | full-11, 5d0829b (`make clock-tree` on the sign-off extraction) |
-| Skew, core_clk and axi_clk, routed, SS | 80 ps | 67.9 ps and 23.1 ps over all sinks; port registers -17.2 to +21.5 ps and -4.2 to +5.7 ps about the mean | full-11, as above |
-| Clock slew, TT | 60 ps | 47.5 ps | full-11, 5d0829b |
-| Data slew, SS | 320 ps | 289.2 ps | full-11, 5d0829b |
-| Idle power / full load, SS | at most 15% | 21.04% (miss; 7.85% at TT) | full-11, 5d0829b (`make power-ratio`) |
-| 1080p60 power / full load, SS | at most 40% | 33.89% (24.58% at TT) | full-11, 5d0829b (`make power-ratio`) |
-| Four-state reset simulation | no unknown control output | pass (415 cycles) | full-11, 5d0829b |
-| TU latency, 4/8/16/32 (4x4 DST) | none stated | 32/56/171/1,112 (39) cycles | full-11, 5d0829b |
-| Equivalence, final against synthesized netlist | proved | 6 of 6 | full-11, 5d0829b |
-| Netlist against RTL (`rtl`) | proved | pass, 7 of 7 (119 of 58,138 compare points on 20,000 random cycles, as the command notes) | full-11, 5d0829b |
-| Global route overflow | none | 0 | full-11, 5d0829b |
-| Detailed route markers, antennas | none | 0 and 0 (route and ECO route) | full-11, 5d0829b |
-| DRC | clean | clean in 113 of 561 windows | full-11, 5d0829b |
-| LVS, supply grid | pass | pass | full-11, 5d0829b |
-| Static IR drop | 3% a rail | 1.60% (11.2 mV) on VDD, 1.51% (10.5 mV) on VSS | full-11, 5d0829b |
-| Hand-off views and read-back | every view reads back | 13 of 13 read back: GDS, abstract LEF, Liberty at SS, TT and FF for `func` and `shift`, netlist, SPEF at SS and FF, and the SDC of each mode at SS and FF | full-11, 5d0829b (`make views` in `make signoff`) |
+| Setup and hold WNS after global route, SS and FF | 0 | +20.1 ps and +10.0 ps (the repair's own figures on the route estimate) | full-12, 918c9e2 |
+| Setup WNS, sign-off, func, SS | 0 | +5.1 ps (+153.0 ps at TT, +207.7 ps at FF) | full-12, 76cf46e |
+| Hold WNS, sign-off, func and shift, FF | 0 | +5.5 ps (+22.1 ps at SS, +17.5 ps at TT) | full-12, 76cf46e |
+| Clock-gated flops | at least 90% | 99.48% | full-12, 76cf46e (`make gating-share`) |
+| SLVT cells | at most 32% | 5.41% | full-12, 76cf46e (`make gating-share`) |
+| Scan chains | 8, balanced, shifting | 8 chains; the shift simulation passes on the routed netlist (4,800 cycles) | full-12, 76cf46e (`make scan-sim`) |
+| Insertion delay, core_clk and axi_clk, routed, SS | 350 ps | 336.8 ps and 293.5 ps over all sinks with the SRAM clock pins | full-12, 76cf46e (`make clock-tree` on the sign-off extraction) |
+| Skew, core_clk and axi_clk, routed, SS | 80 ps | 69.1 ps and 16.5 ps over all sinks | full-12, 76cf46e |
+| Port skew, core_clk | 44.4 ps | 26.4 ps | full-12, 76cf46e |
+| Clock slew, TT | 60 ps | 39.5 ps | full-12, 76cf46e |
+| Data slew, SS | 320 ps | within the limit (the sign-off command's electrical check) | full-12, 76cf46e |
+| Idle power / full load, SS | at most 15% | 13.38% (6.49% at TT) | full-12, 76cf46e (`make power-ratio`) |
+| 1080p60 power / full load, SS | at most 40% | 28.09% (23.00% at TT) | full-12, 76cf46e (`make power-ratio`) |
+| Four-state reset simulation | no unknown control output | pass (415 cycles) | full-12, 76cf46e |
+| TU latency, 4/8/16/32 (4x4 DST) | none stated | 32/56/171/1,044 (39) cycles | full-12, 76cf46e |
+| Equivalence, final against synthesized netlist | proved | pass | full-12, 76cf46e |
+| Netlist against RTL (`rtl`) | proved | pass, 7 of 7 (119 of 59,218 compare points on 20,000 random cycles, as the command notes) | full-12, 76cf46e |
+| Global route overflow | none | 0 | full-12, 918c9e2 |
+| Detailed route markers | none | 0 (route and ECO route) | full-12, 918c9e2 |
+| DRC | clean | clean in 113 of 561 windows | full-12, 76cf46e |
+| LVS, supply grid | pass | pass | full-12, 76cf46e |
+| Static IR drop | 3% a rail | 1.60% (11.2 mV) on VDD | full-12, 76cf46e |
+| Hand-off views and read-back | every view reads back | read back (`VIEWS PASS`) | full-12, 76cf46e (`make views` in `make signoff`) |
 
 The power ratios come from the bench's idle, 1080p60 and workload runs on
-the routed netlist of full-11 with the flow's parasitics, at the slow corner with the
-SRAMs left out. `make power-ratio` judges them at SS and fails on the idle ratio. The routed clock figures come from the clock tree script on
+the routed netlist of full-12 with the flow's parasitics, at the slow corner with the
+SRAMs left out. `make power-ratio` judges them at SS and fails when either is
+over its limit. The routed clock figures come from the clock tree script on
 the sign-off command's SS extraction, with the SDC's derates, over every
 clock pin with the SRAMs'. The script names the nets as the sign-off run does
 (plain slashes, the divider `|`), and it fails when any loaded clock driver
@@ -122,8 +125,9 @@ needs and calls it.
 | `make place`, `cts`, `route`, `finish` | the flow up to a stage, from a clean checkout |
 | `make stage-cts`, `stage-grt`, `stage-drt`, `stage-finish`, `stage-gds` | one stage from the saved database of the stage before |
 | `make stage-extract ECO_FROM=...` | parasitics of the routed database of `ECO_FROM`, extracted as the sign-off run extracts them |
-| `make stage-eco VARIANT=... ECO_FROM=...` | timing ECO on the routed database of `ECO_FROM` with those parasitics, then the slew pass on its own routes (`flow/slew_swap.tcl`), written as the routed database of `VARIANT`; then `stage-finish` and `stage-gds` on that variant |
-| `make stage-slew VARIANT=...` | the slew pass alone on the routed database of an ECO variant written before the pass was part of the ECO; the ECO's database stays as `5_route_preslew.odb` |
+| `make stage-eco VARIANT=... ECO_FROM=...` | timing ECO on the routed database of `ECO_FROM` with those parasitics, then on its own routes the slew pass (`flow/slew_swap.tcl`), the leakage pass (`flow/leakage_swap.tcl`) and the slew pass again, written as the routed database of `VARIANT`; then `stage-finish` and `stage-gds` on that variant |
+| `make stage-slew VARIANT=...` | the slew pass alone on the routed database of an ECO variant; the database before it stays as `5_route_preslew.odb` |
+| `make stage-leakage VARIANT=...` | the leakage pass alone on the routed database of an ECO variant; the database before it stays as `5_route_preleakage.odb` |
 | `make stage-timing STAGE_DB=... TIMING_CORNER=SS` | setup and hold of a stage's database with the sign-off SDC, from global-route parasitics or `STAGE_SPEF` |
 | `make signoff` | rebuilds to the routed database, runs the timing ECO on it (`ECO=0` leaves it out), finishes and streams GDS, runs `signoff run`, the own scripts and `make views`, and fails if any step fails |
 | `make views` | GDS, abstract LEF, Liberty (SS, TT, FF, each corner in its own OpenROAD run), netlist, SPEF and SDC (each mode at SS and FF) in `build/views/` |
@@ -133,17 +137,36 @@ needs and calls it.
 | `make hold-cells DB=...` | hold cells by class: SRAM inputs, scan hops, functional paths |
 | `make regress` | the long regressions outside CI: a 3840x192 picture and a full 1920x1080 picture against the model |
 | `make formal` | the proof that control mutant 104 changes no output under the interface's beat order |
+| `make return-wait` | the bench's `return_wait` run with an upstream that offers everything (`free`), holds every beat after a TU until it has returned (`tu`), or holds a group's `EDGE` beats until its TUs have returned (`edge`); fails today (What is open) |
 
-`make signoff` ran from a clean checkout of 5d0829b with an empty build
-folder at 12 threads (full-11): synthesis to detailed route, the sign-off
-extraction, the timing ECO and its route, the slew pass, finish, GDS, the
-sign-off command, the own scripts and the views, in 4 hours 37 minutes. It needs about
-44 GB at its peak, so nothing else heavy should run beside it.
+`make signoff` ran from a clean checkout of 918c9e2 with an empty build
+folder at 14 threads (full-12) in 2 hours 36 minutes: synthesis to detailed
+route in 73 minutes, the sign-off extraction, the timing ECO with its route,
+the slew and leakage passes in 41 minutes, finish, GDS, the sign-off command,
+the own scripts and the views. The sign-off command needs more than 25 GB,
+so no detailed route should run beside it.
+
+## Release 1.2
+
+Release 1.2 is commit 76cf46e (the repository carries no tag), the RTL and
+flow of full-12. doc/release.rst lists what was run for it and what was not.
+In short:
+
+- run: the clean-checkout `make signoff` of 918c9e2 through the timing ECO
+  (its sign-off failed slew on 11 pins), the second slew pass of 76cf46e by
+  `make stage-slew`, `stage-finish` and `stage-gds` on that database, and
+  `make signoff LAYOUT=0` on the result (SIGNOFF PASS, every own check
+  passing, FULL SIGN-OFF PASS); `make regress` and `make formal` on the RTL
+  (pass); `make return-wait` (fails, listed);
+- not run: a clean-checkout `make signoff` of 76cf46e itself, whose timing
+  ECO runs the second slew pass in its own session; `.ci/run` on a clean
+  clone of the release commit before landing; DRC outside the sampled
+  windows.
 
 ## Release 1.1
 
 Release 1.1 is commit 5d0829b (the repository carries no tag); its
-clean-checkout `make signoff` (full-11) made the figures above.
+clean-checkout `make signoff` (full-11, runs/full-11.rst) made its figures.
 doc/release.rst lists what was run for it and what was not. In short:
 
 - run: `make signoff` from a clean clone (SIGNOFF PASS, every own check
@@ -167,14 +190,22 @@ record, and doc/release.rst keeps its section.
 
 ## What is open
 
-`signoff/pending` is empty. In short:
+`signoff/pending` holds one row of the project's own, `return_wait`:
 
-- setup and hold margins are thin on full-11: +3.8 ps setup at SS and
-  +0.7 ps hold at FF (full-9: +9.2 ps and +4.2 ps); the worst hold path ends
-  on an SRAM input;
-- setup after placement (-84 ps with ideal clocks, place-6) is worse than the
-  plan's -44 ps; global route and the ECO close it;
-- an RTL change that would register the deblocking engine's write selects
-  a cycle ahead was prepared but not made, because the RTL is frozen and the
-  change would need an ECO of its own with its own sign-off;
+- The return bound fails for an upstream that holds its later beats until a
+  TU has returned, as intra prediction may. With the block-info beats after
+  a TU held (`EDGE` beats among them), a 32x32 luma TU returns 34 of its 128
+  beats and stops for good, a 16x16 TU 18 of 32, and a 4x4 group's Cr TU
+  none (`make return-wait`). Each return beat leaves only with its copy into
+  the deblocking unit, whose 8-row strip and 2-entry sample queue drain only
+  as the group's windows run, and those start at the group's `EDGE` beats.
+  A mend must hold a whole group (up to 1,536 samples, 12,288 bits) ahead of
+  the windows. No macro has that room spare, and in flops it would take the
+  core from 54% to about 62% utilization, so that the 54% floorplan and the
+  52,000 um2 die goal could not both hold. The interface states the
+  condition under which the bound holds.
+- Setup after placement (-84 ps with ideal clocks, place-6) is worse than
+  the plan's -44 ps; global route and the ECO close it.
+- An RTL change that would register the deblocking engine's write selects a
+  cycle ahead was prepared but not made.
 - DRC is judged on sampled windows only (113 of 561).
