@@ -40,6 +40,10 @@ What was run for release 1.2
   the placed database of the same RTL (the steps of ``make ci`` after its
   test command) passed. ``make regress`` and ``make formal`` passed on the RTL.
 * ``make return-wait`` fails (listed).
+* ``signoff run signoff/recon.toml -D variant=base_eco --release`` in the
+  same clone after the run: ``SIGNOFF PASS recon: 29 passed; not applicable:
+  frozen, antenna, rebuilt, levels, faults``. The record check compared the
+  run's figures with ``runs/signoff.csv`` (29 of 29).
 
 What was not run for release 1.2
 --------------------------------

@@ -118,6 +118,9 @@ from 20:50 to 21:24 UTC on the finished database::
    FULL SIGN-OFF PASS
 
 The record check wrote 27 figures to ``runs/signoff.csv``.
+``signoff run --release`` on the same database afterwards gave ``SIGNOFF
+PASS recon: 29 passed``, its record check comparing 29 of 29 figures with
+``runs/signoff.csv``.
 
 Figures
 -------

@@ -156,7 +156,9 @@ In short:
   (its sign-off failed slew on 11 pins), the second slew pass of 76cf46e by
   `make stage-slew`, `stage-finish` and `stage-gds` on that database, and
   `make signoff LAYOUT=0` on the result (SIGNOFF PASS, every own check
-  passing, FULL SIGN-OFF PASS); `make regress` and `make formal` on the RTL
+  passing, FULL SIGN-OFF PASS); `signoff run --release` on that database
+  (`SIGNOFF PASS recon: 29 passed`, the record check comparing the figures
+  with `runs/signoff.csv`); `make regress` and `make formal` on the RTL
   (pass); `make return-wait` (fails, listed);
 - not run: a clean-checkout `make signoff` of 76cf46e itself, whose timing
   ECO runs the second slew pass in its own session; `.ci/run` on a clean
