@@ -391,6 +391,10 @@ class Picture:
             address = spec.wrong_address.get(index, (index % spec.width_ctu, index // spec.width_ctu))
             blk.append(stream.ctu_beat(*address))
             for (gx, gy, size), tus in groups:
+                for x, y in stream.group_blocks((gx, gy, size)):
+                    bx, by = x // 8, y // 8
+                    blk.append(stream.edge_beat(bx % 8, by % 8, info.bs_left[by, bx], info.bs_top[by, bx],
+                                                info.qp[by, bx], info.no_filter[by, bx]))
                 for tu in tus:
                     shift = 0 if tu.component == 0 else 1
                     blk.append(stream.tu_beat(tu.component, tu.log2_size,
@@ -400,9 +404,5 @@ class Picture:
                         coef += stream.coefficient_beats(tu.levels)
                     pred += stream.sample_beats(tu.prediction)
                     rec += stream.sample_beats(tu.reconstruction)
-                for x, y in stream.group_blocks((gx, gy, size)):
-                    bx, by = x // 8, y // 8
-                    blk.append(stream.edge_beat(bx % 8, by % 8, info.bs_left[by, bx], info.bs_top[by, bx],
-                                                info.qp[by, bx], info.no_filter[by, bx]))
         out = stream.output_beats(self.deblocked(), self.groups(), spec.width, spec.height)
         return {"blk": blk, "coef": coef, "pred": pred, "rec": rec, "out": out}

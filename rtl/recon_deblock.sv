@@ -69,6 +69,7 @@ module recon_deblock
   logic [8:0] group_y8;
   logic [2:0] group_blocks;
   logic edge_write;
+  logic [3:0] edge_index;
   edge_cmd_t edge_info;
   logic command_busy;
 
@@ -139,6 +140,7 @@ module recon_deblock
     .group_y8        (group_y8),
     .group_blocks    (group_blocks),
     .edge_write      (edge_write),
+    .edge_index      (edge_index),
     .edge_info       (edge_info),
     .busy            (command_busy)
   );
@@ -232,6 +234,7 @@ module recon_deblock
     .group_blocks    (group_blocks),
     .group_free      (group_free),
     .edge_write      (edge_write),
+    .edge_index      (edge_index),
     .edge_info       (edge_info),
     .unit_in         (unit_in),
     .unit_load       (unit_load),

@@ -31,6 +31,7 @@ module recon_deblock_command
   output logic [8:0] group_y8,
   output logic [2:0] group_blocks,
   output logic edge_write,
+  output logic [3:0] edge_index,
   output edge_cmd_t edge_info,
 
   output logic busy
@@ -54,32 +55,39 @@ module recon_deblock_command
   logic [5:0] head;
 
   // PENDING GROUP
+  // A group's EDGE commands come ahead of its TUs, so its geometry follows
+  // from its first luma TU, and it loads once the engine has finished the
+  // group before it.
   logic pending;
   logic [8:0] pending_x8;
   logic [8:0] pending_y8;
   logic [2:0] pending_blocks;
-  logic [4:0] edges_seen;
-  logic [4:0] edges_total;
+  logic filling;                // EDGE commands of the next group taken
+  logic [2:0] first_x8;
+  logic [2:0] first_y8;
+  logic [2:0] offset_x8;
+  logic [2:0] offset_y8;
 
   logic accept;
   logic is_picture;
   logic is_tu;
   logic is_edge;
   logic [1:0] quadrant;
-  logic first_edge;
+  logic group_head;
 
   assign is_picture = dbk_cmd.kind == DBK_PICTURE;
   assign is_tu = dbk_cmd.kind == DBK_TU;
   assign is_edge = dbk_cmd.kind == DBK_EDGE;
   assign quadrant = {dbk_cmd.tu.y[0], dbk_cmd.tu.x[0]};
-  assign first_edge = edges_seen == 5'd0;
-  assign edges_total = pending_blocks == 3'd4 ? 5'd16 : (pending_blocks == 3'd2 ? 5'd4 : 5'd1);
+  assign group_head = dbk_cmd.tu.component == COMP_Y && (dbk_cmd.tu.size != 2'd0 || quadrant == 2'd0);
 
+  // The engine holds the edges of one group besides the one it runs, so a
+  // further group waits until the pending one has loaded.
   always_comb begin
     case (dbk_cmd.kind)
-      DBK_PICTURE: dbk_cmd_ready = engine_idle && queue_count == 3'd0 && !head_valid && !pending && first_edge;
-      DBK_TU: dbk_cmd_ready = queue_count != QUEUE_DEPTH[2:0];
-      DBK_EDGE: dbk_cmd_ready = !first_edge || group_free;
+      DBK_PICTURE: dbk_cmd_ready = engine_idle && queue_count == 3'd0 && !head_valid && !pending && !filling;
+      DBK_TU: dbk_cmd_ready = queue_count != QUEUE_DEPTH[2:0] && (!group_head || !pending || group_free);
+      DBK_EDGE: dbk_cmd_ready = !pending || group_free;
       default: dbk_cmd_ready = 1'b1;
     endcase
   end
@@ -88,7 +96,10 @@ module recon_deblock_command
   assign queue_push = accept && is_tu;
   assign edge_write = accept && is_edge;
   assign edge_info = dbk_cmd.edge_info;
-  assign group_load = edge_write && first_edge;
+  assign offset_x8 = dbk_cmd.edge_info.x8 - first_x8;
+  assign offset_y8 = dbk_cmd.edge_info.y8 - first_y8;
+  assign edge_index = filling ? {offset_y8[1:0], offset_x8[1:0]} : 4'd0;
+  assign group_load = pending && group_free;
   assign group_x8 = pending_x8;
   assign group_y8 = pending_y8;
   assign group_blocks = pending_blocks;
@@ -98,7 +109,7 @@ module recon_deblock_command
   assign tu_component = head[5:4];
   assign tu_size = head[3:2];
   assign tu_quadrant = head[1:0];
-  assign busy = head_valid || queue_count != 3'd0 || pending || !first_edge;
+  assign busy = head_valid || queue_count != 3'd0 || pending || filling;
 
   // CONTROL
   always_ff @(posedge clk) begin
@@ -108,7 +119,7 @@ module recon_deblock_command
       queue_count <= 3'd0;
       head_valid <= 1'b0;
       pending <= 1'b0;
-      edges_seen <= 5'd0;
+      filling <= 1'b0;
     end else begin
       if (queue_push) begin
         queue_write <= queue_write + 2'd1;
@@ -121,14 +132,16 @@ module recon_deblock_command
       end
       queue_count <= queue_count + {2'b00, queue_push} - {2'b00, head_load};
 
-      if (queue_push && dbk_cmd.tu.component == COMP_Y && (dbk_cmd.tu.size != 2'd0 || quadrant == 2'd0)) begin
+      if (queue_push && group_head) begin
         pending <= 1'b1;
       end else if (group_load) begin
         pending <= 1'b0;
       end
 
       if (edge_write) begin
-        edges_seen <= (edges_seen + 5'd1 == edges_total) ? 5'd0 : edges_seen + 5'd1;
+        filling <= 1'b1;
+      end else if (queue_push && group_head) begin
+        filling <= 1'b0;
       end
     end
   end
@@ -152,7 +165,11 @@ module recon_deblock_command
     if (head_load) begin
       head <= queue[queue_read];
     end
-    if (queue_push && dbk_cmd.tu.component == COMP_Y && (dbk_cmd.tu.size != 2'd0 || quadrant == 2'd0)) begin
+    if (edge_write && !filling) begin
+      first_x8 <= dbk_cmd.edge_info.x8;
+      first_y8 <= dbk_cmd.edge_info.y8;
+    end
+    if (queue_push && group_head) begin
       pending_x8 <= {ctu_x, 3'b000} + {6'b0, dbk_cmd.tu.x[3:1]};
       pending_y8 <= {ctu_y, 3'b000} + {6'b0, dbk_cmd.tu.y[3:1]};
       pending_blocks <= dbk_cmd.tu.size == 2'd3 ? 3'd4 : (dbk_cmd.tu.size == 2'd2 ? 3'd2 : 3'd1);

@@ -19,6 +19,7 @@ module recon_deblock_engine
   input  logic [2:0] group_blocks,
   output logic group_free,
   input  logic edge_write,
+  input  logic [3:0] edge_index,
   input  edge_cmd_t edge_info,
 
   // strip buffer
@@ -53,7 +54,12 @@ module recon_deblock_engine
   logic [8:0] group_left;       // block column of the group, picture units
   logic [8:0] group_top;
   logic [2:0] blocks;           // blocks a side: 1, 2 or 4
-  logic [4:0] edges_count;
+
+  logic [5:0] next_qp [16];             // edges of the next group
+  logic next_keep [16];
+  logic [7:0] next_strength [16];
+  logic [3:0] next_tc_offset [16];
+  logic [3:0] next_beta_offset [16];
 
   logic [5:0] block_qp [16];
   logic block_keep [16];
@@ -305,7 +311,6 @@ module recon_deblock_engine
   // WINDOW READINESS
   logic [7:0] beats_needed;
   logic data_ready;
-  logic edges_ready;
   logic window_ready;
   logic last_block;
   logic picture_last_group;
@@ -330,15 +335,9 @@ module recon_deblock_engine
       endcase
     end
     data_ready = unit_in != unit_load || unit_beats >= beats_needed;
-    case (blocks)
-      3'd4: edges_ready = edges_count > {1'b0, block_row, block_column[1:0]};
-      3'd2: edges_ready = edges_count > {3'b000, block_row[0], block_column[0]};
-      default: edges_ready = edges_count != 5'd0;
-    endcase
-    edges_ready = edges_ready || !luma;
   end
 
-  assign window_ready = group_valid && !window_active && (edge_window || (data_ready && edges_ready));
+  assign window_ready = group_valid && !window_active && (edge_window || data_ready);
   assign last_block = block_column == blocks - 3'd1;
   assign picture_last_group = group_left + {6'b0, blocks} == width8 && {1'b0, group_top} + {7'b0, blocks} == height8;
   assign handoff = window_active && cycle == handoff_cycle && job_ready;
@@ -645,19 +644,14 @@ module recon_deblock_engine
       group_valid <= 1'b0;
       window_active <= 1'b0;
       flushing <= 1'b0;
-      edges_count <= 5'd0;
       cycle <= 5'd0;
     end else begin
       if (group_load) begin
         group_valid <= 1'b1;
-        edges_count <= 5'd0;
         pass <= 2'd0;
         block_row <= 2'd0;
         block_column <= 3'd0;
         edge_window <= 1'b0;
-      end
-      if (edge_write) begin
-        edges_count <= (group_load ? 5'd0 : edges_count) + 5'd1;
       end
 
       if (load) begin
@@ -1080,22 +1074,20 @@ module recon_deblock_engine
   end
 
   always_ff @(posedge clk) begin
+    // The next group's edges arrive while this group runs, and take over its table at the load.
     if (edge_write) begin
-      logic [4:0] count;
-      logic [3:0] index;
-      logic [2:0] size;
-      count = group_load ? 5'd0 : edges_count;
-      size = group_load ? group_blocks : blocks;
-      case (size)
-        3'd4: index = count[3:0];
-        3'd2: index = {1'b0, count[1], 1'b0, count[0]};
-        default: index = 4'd0;
-      endcase
-      block_qp[index] <= edge_info.qp_y;
-      block_keep[index] <= edge_info.no_filter;
-      block_strength[index] <= {edge_info.bs_left_upper, edge_info.bs_left_lower, edge_info.bs_top_left, edge_info.bs_top_right};
-      block_tc_offset[index] <= edge_info.tc_offset_div2;
-      block_beta_offset[index] <= edge_info.beta_offset_div2;
+      next_qp[edge_index] <= edge_info.qp_y;
+      next_keep[edge_index] <= edge_info.no_filter;
+      next_strength[edge_index] <= {edge_info.bs_left_upper, edge_info.bs_left_lower, edge_info.bs_top_left, edge_info.bs_top_right};
+      next_tc_offset[edge_index] <= edge_info.tc_offset_div2;
+      next_beta_offset[edge_index] <= edge_info.beta_offset_div2;
+    end
+    if (group_load) begin
+      block_qp <= next_qp;
+      block_keep <= next_keep;
+      block_strength <= next_strength;
+      block_tc_offset <= next_tc_offset;
+      block_beta_offset <= next_beta_offset;
     end
     if (spare_update) begin
       above_qp[own_index] <= spare_value[5:0];
