@@ -1083,11 +1083,13 @@ module recon_deblock_engine
       next_beta_offset[edge_index] <= edge_info.beta_offset_div2;
     end
     if (group_load) begin
-      block_qp <= next_qp;
-      block_keep <= next_keep;
-      block_strength <= next_strength;
-      block_tc_offset <= next_tc_offset;
-      block_beta_offset <= next_beta_offset;
+      for (int b = 0; b < 16; b++) begin
+        block_qp[b] <= next_qp[b];
+        block_keep[b] <= next_keep[b];
+        block_strength[b] <= next_strength[b];
+        block_tc_offset[b] <= next_tc_offset[b];
+        block_beta_offset[b] <= next_beta_offset[b];
+      end
     end
     if (spare_update) begin
       above_qp[own_index] <= spare_value[5:0];
