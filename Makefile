@@ -257,7 +257,8 @@ regress:
 # RETURN WAIT
 # The interface's return bound with an upstream that waits on the return: free offers every beat as
 # soon as it can and shows that the checker passes, tu holds every beat after a TU until the TU has
-# returned, and edge holds a group's EDGE beats until its TUs have returned.
+# returned, and edge holds a group's EDGE beats until the group before it has returned. slow waits on
+# nothing but spaces the block-info beats, so a return that needs a later block-info beat breaks the bound.
 RETURN_WAIT_BUILD ?= build/return_wait
 
 return-wait:
@@ -266,7 +267,7 @@ return-wait:
 	  -Wno-TIMESCALEMOD --x-initial unique --x-assign unique -j $(REGRESS_THREADS) --Mdir $(RETURN_WAIT_BUILD)/obj \
 	  --top-module recon_tb -o bench -Irtl $(BENCH_MODELS) $(BENCH_RTL) tb/recon_tb.sv > $(RETURN_WAIT_BUILD)/build.log 2>&1
 	status=0; \
-	for hold in free tu edge; do \
+	for hold in free tu edge slow; do \
 	  $(RETURN_WAIT_BUILD)/obj/bench +test=return_wait +hold=$$hold > $(RETURN_WAIT_BUILD)/$$hold.log 2>&1; \
 	  verdict=$$(grep -v '^- ' $(RETURN_WAIT_BUILD)/$$hold.log | tail -n 1); \
 	  echo "hold $$hold: $$verdict"; \
@@ -290,4 +291,5 @@ ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-ci
 	$(PYTHON) model/cases.py --check tests/cases
 	scripts/four_state.sh
+	$(MAKE) return-wait
 	$(MAKE) ci-flow

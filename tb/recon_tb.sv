@@ -250,16 +250,21 @@ module recon_tb;
 
   // RETURN WAIT
   // The return_wait run holds its upstream on the return, picture by picture. With HOLD_TU every beat after a TU
-  // waits until that TU has returned, and with HOLD_EDGE only the EDGE beats wait for the TUs ahead of them.
+  // waits until that TU has returned. With HOLD_EDGE only the EDGE beats wait for the TUs ahead of them, so a group
+  // starts once the group before it has returned. HOLD_SLOW waits on no return and offers every block-info beat
+  // SLOW_GAP cycles after the one before it moved.
   localparam int HOLD_FREE = 0;
   localparam int HOLD_TU = 1;
   localparam int HOLD_EDGE = 2;
+  localparam int HOLD_SLOW = 3;
+  localparam longint SLOW_GAP = 100;             // above RETURN_STALL_LIMIT, so a return that needs a later beat fails
   localparam int PLAN_LATENCY [4] = '{18, 27, 122, 1126};  // plan's TU latency at 16 multipliers, 4x4 to 32x32
   localparam int PLAN_LATENCY_DST = 22;
   int hold_mode [MAX_PICTURES];
   int return_wait;                               // counted edges of the owed beat so far, coded TUs included
   int return_wait_max;
   int return_wait_beat;
+  longint blk_move_cycle;                        // edge that took the last block-info beat
 
   // OUTPUT MAP
   bit [MAX_COLUMNS-1:0] seen [3][MAX_LINES];
@@ -518,6 +523,15 @@ module recon_tb;
     return mode == HOLD_TU || (mode == HOLD_EDGE && blk_mem[index][31:28] == 4'd5);
   endfunction
 
+  function automatic bit blk_slowed(input int index);
+    int picture;
+    if (!run_return_wait) begin
+      return 1'b0;
+    end
+    picture = blk_mem[index][31:28] == 4'd1 ? pictures_started : pictures_started - 1;
+    return picture >= 0 && hold_mode[picture] == HOLD_SLOW && cycle + 1 < blk_move_cycle + SLOW_GAP;
+  endfunction
+
   // CORE RESET REWIND
   // Every picture not yet finished starts again from its first beat, because a core reset loses all of it.
   task automatic core_rewind();
@@ -652,12 +666,12 @@ module recon_tb;
     if (run_latency && kind == 4'd1 && pictures_done < pictures_started) begin
       return 1'b0;
     end
-    // A luma TU beat holds back the rest of its group until its first return beat, so that the deblocking unit
-    // waits for its samples with nothing else to do.
+    // A luma TU beat holds back the beats after it, its chroma TUs and the next group's EDGE beats, until its first
+    // return beat, so that the deblocking unit waits for its samples with nothing else to do.
     if (run_latency && blk_hold_tu >= 0 && rec_index <= tu_first_pred[blk_hold_tu]) begin
       return 1'b0;
     end
-    if (blk_held(blk_index)) begin
+    if (blk_held(blk_index) || blk_slowed(blk_index)) begin
       return 1'b0;
     end
     if (kind == 4'd3 && run_partial) begin
@@ -750,10 +764,10 @@ module recon_tb;
   function automatic string return_beat_name(input int index);
     logic [31:0] beat;
     logic [31:0] ctu;
-    string holds [3];
+    string holds [4];
     string coding;
     int tu;
-    holds = '{"free", "tu", "edge"};
+    holds = '{"free", "tu", "edge", "slow"};
     tu = pred_owner[index];
     coding = "uncoded";
     if (tu_coded[tu]) begin
@@ -896,6 +910,7 @@ module recon_tb;
     // block-info bookkeeping
     if (blk_fire) begin
       first_blk_watch = 1'b0;
+      blk_move_cycle = cycle + 1;
       if (blk_tu[blk_index] >= 0 && tu_luma[blk_tu[blk_index]]) begin
         blk_hold_tu = blk_tu[blk_index];
       end
@@ -1648,6 +1663,7 @@ module recon_tb;
     return_wait = 0;
     return_wait_max = 0;
     return_wait_beat = 0;
+    blk_move_cycle = -SLOW_GAP;
     ctus_accepted = 0;
     partial_started = 1'b0;
     partial_start_cycle = 0;
@@ -1720,14 +1736,17 @@ module recon_tb;
     // Pictures alternate between HOLD_TU and HOLD_EDGE unless +hold gives one for all.
     hold = "";
     void'($value$plusargs("hold=%s", hold));
-    if (!(hold inside {"", "tu", "edge", "free"})) begin
+    if (!(hold inside {"", "tu", "edge", "slow", "free"})) begin
       fail($sformatf("unknown hold %s", hold));
     end
     for (int p = 0; p < MAX_PICTURES; p++) begin
-      hold_mode[p] = p % 2 == 0 ? HOLD_TU : HOLD_EDGE;
-      if (hold != "") begin
-        hold_mode[p] = hold == "tu" ? HOLD_TU : (hold == "edge" ? HOLD_EDGE : HOLD_FREE);
-      end
+      case (hold)
+        "": hold_mode[p] = p % 2 == 0 ? HOLD_TU : HOLD_EDGE;
+        "tu": hold_mode[p] = HOLD_TU;
+        "edge": hold_mode[p] = HOLD_EDGE;
+        "slow": hold_mode[p] = HOLD_SLOW;
+        default: hold_mode[p] = HOLD_FREE;
+      endcase
     end
 
     cycle_limit = 100000 + longint'(ctu_count) * (run_stalls ? 120000 : 40000);
@@ -1737,9 +1756,13 @@ module recon_tb;
     if (run_idle) begin
       cycle_limit += longint'(IDLE_WINDOW_NS / period_ns);
     end
-    // A held upstream can leave every return beat waiting its full bound.
+    // A held upstream can leave every return beat waiting its full bound, and a slowed one spaces every
+    // block-info beat.
     if (run_return_wait) begin
       cycle_limit += longint'(pred_count) * (RETURN_STALL_LIMIT + 1);
+    end
+    if (run_return_wait && hold == "slow") begin
+      cycle_limit += longint'(blk_count) * SLOW_GAP;
     end
     $display("test %s, seed %0d, period %0.6f ns, limit %0d cycles", test_name, seed, period_ns, cycle_limit);
     running = 1'b1;

@@ -308,6 +308,10 @@ class Picture:
                 cmds.append(pack(1, ctu=(cx, cy)))
                 last_ctu = (cx, cy)
             lx, ly = x8 - 8 * cx, y8 - 8 * cy
+            for j in range(nb):
+                for i in range(nb):
+                    b = self.blocks[(x8 + i, y8 + j)]
+                    cmds.append(pack(3, edge=(lx + i, ly + j, b)))
             if four:
                 for q in range(4):
                     cmds.append(pack(2, tu=(0, 0, 2 * lx + (q & 1), 2 * ly + (q >> 1))))
@@ -318,10 +322,6 @@ class Picture:
                 chroma_size = size - 1
             for comp in (1, 2):
                 cmds.append(pack(2, tu=(comp, chroma_size, lx, ly)))
-            for j in range(nb):
-                for i in range(nb):
-                    b = self.blocks[(x8 + i, y8 + j)]
-                    cmds.append(pack(3, edge=(lx + i, ly + j, b)))
         return cmds
 
     def samples(self):

@@ -125,8 +125,8 @@ module tb_info_decoder;
     return {kind, 28'($urandom())};
   endfunction
 
-  // One picture: PICTURE, SLICE, then CTUs in raster order with TU groups and
-  // EDGE beats, some out-of-order CTU addresses, extra SLICE beats and unknown kinds.
+  // One picture: PICTURE, SLICE, then CTUs in raster order with groups of EDGE
+  // and TU beats, some out-of-order CTU addresses, extra SLICE beats and unknown kinds.
   task automatic add_picture(input int width, input int height, input bit errors_on);
     logic [31:0] beat;
     logic [3:0] tc;
@@ -181,6 +181,12 @@ module tb_info_decoder;
 
         groups = $urandom_range(1, 4);
         for (int g = 0; g < groups; g++) begin
+          edges = $urandom_range(1, 4);
+          for (int e = 0; e < edges; e++) begin
+            beat = {KIND_EDGE, 28'($urandom())};
+            beats.push_back(beat);
+            expected_dbk.push_back({DBK_EDGE, 2'b00, beat[27:7], tc, beta});
+          end
           for (int c = 0; c < 3; c++) begin
             beat = {KIND_TU, 28'($urandom())};
             beat[27:26] = 2'(c);
@@ -192,12 +198,6 @@ module tb_info_decoder;
               beats.push_back(unknown_beat());
               expected_kind_errors++;
             end
-          end
-          edges = $urandom_range(1, 4);
-          for (int e = 0; e < edges; e++) begin
-            beat = {KIND_EDGE, 28'($urandom())};
-            beats.push_back(beat);
-            expected_dbk.push_back({DBK_EDGE, 2'b00, beat[27:7], tc, beta});
           end
         end
       end
