@@ -24,7 +24,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 .PHONY: synth floorplan place cts route finish stage-cts stage-grt stage-grt-hold stage-drt stage-extract stage-eco stage-slew stage-leakage stage-finish stage-gds ci ci-flow early check-floorplan image clean-flow cases model-check
 .PHONY: placed-cells gating-share clock-tree clock-paths four-state power-ratio scan-sim stage-timing views views-readback liberty-ports hold-cells signoff
-.PHONY: regress formal return-wait
+.PHONY: regress return-wait
 
 # TECHNOLOGY
 $(TECH_LEF): flow/tech_lef.sh $(PLATFORM_TECH_LEF)
@@ -275,14 +275,6 @@ return-wait:
 	  if [ "$$verdict" != "BENCH PASS" ] || grep -q 'BENCH FAIL' $(RETURN_WAIT_BUILD)/$$hold.log; then status=1; fi; \
 	done; \
 	exit $$status
-
-# Proof that control mutant 104 of the sign-off draw changes no output of the deblocking command reader
-# while the block-info beats keep the interface's order.
-FORMAL_BUILD ?= build/formal
-
-formal:
-	mkdir -p $(FORMAL_BUILD)
-	tests/formal/mutant104.sh $(FORMAL_BUILD)
 
 # CONTINUOUS INTEGRATION
 ci-flow: place check-floorplan early

@@ -156,8 +156,12 @@ planned has no run or script defined yet.
        and the stream deadlocks.
      - medium
      - The block-info order is fixed so that the edge descriptors of a TU
-       group follow its last TU descriptor.
-     - ``stalls`` (random back-pressure, 64x64 CUs of twelve TUs)
+       group come ahead of its first TU descriptor. The deblocking unit then
+       has them before the group's samples, and the return needs no later
+       beat.
+     - ``stalls`` (random back-pressure, 64x64 CUs of twelve TUs) and
+       ``make return-wait`` (upstreams that hold later beats until a TU has
+       returned, or slow the block-info stream)
    * - R14
      - Windows shifted by four samples give runs of 4 luma or 2 chroma
        samples at the left and right picture edges, which a 27-bit position

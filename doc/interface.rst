@@ -200,8 +200,8 @@ one that it must consume first.
    luma TU of 8x8 or larger followed by its Cb and Cr TUs of half the size,
    or four 4x4 luma TUs in z-order followed by a 4x4 Cb and a 4x4 Cr TU that
    cover the same 8x8 luma area.
-#. The ``EDGE`` beats of the 8x8 blocks that a group covers follow the group's
-   last TU beat, in raster order within the group.
+#. The ``EDGE`` beats of the 8x8 blocks that a group covers come ahead of the
+   group's first TU beat, in raster order within the group.
 #. Every 8x8 luma block inside the picture is covered by exactly one group,
    and nothing outside the picture is sent.
 
@@ -239,9 +239,10 @@ TU sends two beats: beat k holds row 2k in lanes 0 to 3 and row 2k+1 in lanes
 the order and grouping of the prediction beats. The return runs ahead of the
 filter, but each return beat leaves on the same edge as its copy into the
 deblocking unit's sample queue, so ``rec_valid`` stays low while that queue is
-full. The queue drains as the filter's windows release strip rows, and a
-group's windows start at its first ``EDGE`` beat. A 16x16 or larger TU at the
-right picture edge waits longest, for the edge window.
+full. The queue drains as the filter's windows release strip rows. Because a
+group's ``EDGE`` beats come ahead of its TUs, its windows run as its samples
+arrive. A 16x16 or larger TU at the right picture edge waits longest, for the
+edge window.
 
 With ``out_ready`` high, a return beat that is owed (its prediction beat and
 its TU's block-info beat have moved, and every earlier return beat has left)
@@ -253,13 +254,9 @@ it. The bound holds for TUs without coefficients. A coded TU's return also
 waits for its residual, whose latency the plan gives by TU size. The rates in
 the plan are measured with these waits included.
 
-The bound holds only while the upstream offers the block-info beats that
-follow a TU, the group's ``EDGE`` beats among them, without waiting for that
-TU's return. Ahead of a group's ``EDGE`` beats the strip and the sample queue
-hold 34 return beats of a 32x32 TU and 18 of a 16x16 TU (eight rows and two
-queue entries), and the return stops there until those beats arrive. An
-upstream that holds them until the TU has returned therefore never gets the
-rest of the TU back.
+No beat after a TU is needed for its return. The upstream may therefore hold
+every later beat until a TU has returned, as intra prediction does, and the
+bound still holds.
 
 Output beats
 ------------

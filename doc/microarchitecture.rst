@@ -89,8 +89,15 @@ Stream                    From                To                Beat
 The reconstruction hands a beat to ``rec`` and ``smp`` on the same edge, so
 each waits for the other. The info decoder owns the command queues: ``xf_tu``
 and ``rc_tu`` hold 4 entries and ``dbk_cmd`` 40, enough for two TU groups of
-32x32 with their 16 edge commands each, so the deblocking unit can read a
-whole group ahead while the next group's TUs are already queued.
+32x32 with their 16 edge commands each.
+
+A group's edge commands come ahead of its TUs. The deblocking unit's command
+reader writes them into a second neighbour table while the engine still runs
+the group before. The group's first luma TU gives its position and size, and
+the group loads once the engine is free, with the second table copied into
+the engine's own. Its windows then start as soon as their strip rows hold
+samples, so the strip and the sample queue drain without any beat that
+follows the TU. The edge commands of the group after it wait until that load.
 
 Status signals
 --------------

@@ -67,8 +67,8 @@ and pipeline that the estimate left out:
 * The deblocking unit keeps the 8 x 32 sample strip in flops (2,131 flops,
   4,356 cells), the 12 x 8 window with its pending columns, the word
   registers of the line and column macros (512 luma, 256 chroma and 64
-  column bits, each read, updated in place and written back) and a neighbour
-  table of 16 blocks. Its filter has a registered input and three stages
+  column bits, each read, updated in place and written back) and two
+  neighbour tables of 16 blocks, for the running group and the next. Its filter has a registered input and three stages
   (1,323 flops, 14,580 cells).
 
 The nine macros are all single-port, with registered read data, and each
@@ -632,8 +632,8 @@ budget is kept as derived from the latter.
 Figure                            Limit         Plan estimate    Measured          Run
 ================================= ============= ================ ================= ==========================
 ctu_cycles, 32x32 TUs, all coded  9,191         5,816 to 5,948   8,212 (12 mult.)  ``ctu32``
-ctu_cycles, 4x4 TUs               9,191         1,536 to 5,760   3,140 (12 mult.)  ``ctu4``
-ctu_cycles, mixed                 9,191         3,086 to 4,835   4,943 (12 mult.)  ``workload``
+ctu_cycles, 4x4 TUs               9,191         1,536 to 5,760   3,138 (12 mult.)  ``ctu4``
+ctu_cycles, mixed                 9,191         3,086 to 4,835   5,034 (12 mult.)  ``workload``
 Worst CTU scaled to 16 mult.      6,400         5,948            6,159             ``ctu32``
 Latency by TU size, 4/8/16/32     none          see Throughput   32/56/171/1,044   ``latency``
 Synthesized cells at 16 mult.     156,000       54,000           133,641           synth-1

@@ -168,7 +168,7 @@ Run           Longest Where
 ``ctu32``     0       every TU is coded, so no beat is owed
 ``ctu4``      28      luma 4x4 TU at (48, 24)
 ``workload``  50      Cb 16x16 TU at (16, 16)
-``stalls``    23      Cb 16x16 TU at (16, 0)
+``stalls``    26      Cb 16x16 TU at (16, 0)
 ``resets``    37      Cr 8x8 TU at (16, 24)
 ``pictures``  42      Cr 8x8 TU at (24, 8) in the third picture
 ``wide``      39      luma 4x4 TU at (36, 4)
@@ -196,32 +196,33 @@ Return wait
 
 The interface allows an upstream to hold every beat after a TU until the TU
 has returned, as intra prediction needs. ``make return-wait`` builds the bench
-and runs ``+test=return_wait`` three times on its own case, two pictures of
+and runs ``+test=return_wait`` four times on its own case, two pictures of
 2 CTUs each with 32x32, 16x16 and 4x4 groups, coded and uncoded, some at the
-right picture edge.
+right picture edge. ``make ci`` runs it too.
 
-* ``+hold=free`` offers every beat as soon as it can, so the same checker is
-  seen to pass (longest owed wait 55 edges).
-* ``+hold=tu`` holds every block-info, coefficient and prediction beat after
-  a TU until every return beat of that TU has left.
-* ``+hold=edge`` holds a group's ``EDGE`` beats until every TU ahead of them
-  has returned, and lets the TUs flow.
+============ ================================================ ==============
+Hold         Upstream                                         Longest wait
+============ ================================================ ==============
+``free``     offers every beat as soon as it can              55 edges
+``tu``       holds every block-info, coefficient and          47 edges
+             prediction beat after a TU until every return
+             beat of that TU has left
+``edge``     holds a group's ``EDGE`` beats until every TU    55 edges
+             ahead of them has returned, so a group starts
+             once the group before it has returned
+``slow``     waits on no return, but offers each block-info   49 edges
+             beat 100 cycles after the one before it moved
+============ ================================================ ==============
 
-Every owed return beat is counted as in Return stall and must leave within
-``RETURN_STALL_LIMIT`` counted edges. The interface gives no bound on a coded
-TU's residual, so the bench counts a coded TU's beats only from twice the
-plan's latency for its size, scaled by 16 / ``MULTS_PER_STAGE``, after the
-later of its last coefficient beat and the last return beat of the TU before.
-That allowance is the bench's own rule. A hang also ends at the run's cycle
-limit, which grows by 65 cycles a return beat.
-
-The held runs fail on the present RTL, and stay in as a listed miss.
-``+hold=tu`` and ``+hold=edge`` both stop with ``BENCH FAIL return beat 34
-owed for 65 counted edges, limit 64: TU 0 (... 32x32 at (0, 0) in CTU (0, 0),
-uncoded) with 34 of its 128 beats returned``. Cases with a single kind of
-group stop a 32x32 coded TU after 34 beats, a 16x16 TU after 18 of its 32,
-and in a 4x4 group the Cr TU before its first beat. The run is not among the
-bench's twelve, so the sign-off command does not run it.
+The gap of ``slow`` is longer than the bound, so a return beat that needed a
+later block-info beat would fail it. Every owed return beat is counted as in
+Return stall and must leave within ``RETURN_STALL_LIMIT`` counted edges. The
+interface gives no bound on a coded TU's residual, so the bench counts a coded
+TU's beats only from twice the plan's latency for its size, scaled by
+16 / ``MULTS_PER_STAGE``, after the later of its last coefficient beat and the
+last return beat of the TU before. That allowance is the bench's own rule. A
+hang also ends at the run's cycle limit, which grows by 65 cycles a return
+beat.
 
 Threshold tables
 ----------------
@@ -282,74 +283,56 @@ cycle of a unit that was idle. The second picture of ``latency`` repeats the
 first with the override set, and the bench compares the return times of
 every uncoded TU in the two pictures.
 
-* An uncoded TU gets its prediction 256 cycles after the TU before it has
-  returned, which leaves the deblocking unit time to finish the windows of
-  the previous group.
+* An uncoded TU gets its prediction 256 cycles (``UNCODED_GAP``) after the TU
+  before it has returned, which leaves the deblocking unit time to finish the
+  windows of the previous group.
 * A luma TU beat holds back the rest of the block-info stream until its first
-  return beat, so the deblocking unit waits for its samples with nothing else
-  to do.
+  return beat.
+* The luma TU that opens an uncoded group is held until shortly before its
+  prediction. The lead is 4 cycles (``HEAD_LEAD_MIN``) at the first such
+  group of a picture and grows by one cycle from group to group, over 8
+  values (``HEAD_LEAD_STEPS``), so both pictures get the same leads.
+
+A group's ``EDGE`` beats move as soon as the luma TU before them has
+returned its first beat. When the held TU arrives, the deblocking unit has
+finished the previous group and holds only the new group's edge table, with
+the engine, the strip and the sample queue idle, so only the command reader
+keeps the gate open. The first sample follows the TU by a fixed number of
+cycles, and the lead decides which cycle of the group load it meets. At a
+lead of 5 it arrives in the cycle in which the group loads into the engine.
 
 The reconstruction and the deblocking unit both hold the TU when its
 prediction arrives. Its first and last return beats must therefore come the
-same number of cycles after the prediction in both pictures. Coded TUs are
-not compared, because the transform stages wake one after another and the
-override removes those cycles.
+same number of cycles after the prediction in both pictures. A lead of 4 is
+the least for which the reconstruction holds the TU in time in the first
+picture, and with ``HEAD_LEAD_MIN`` set to 3 the run fails with ``uncoded TU
+30: first return beat 4 cycles after its prediction, 3 with the clock gates
+held open``. Coded TUs are not compared, because the transform stages wake
+one after another and the override removes those cycles. Coded group heads
+are not held, and the ``tu_latency_*`` figures and the run's cycle count are
+the same as without the leads.
 
 Mutants
 -------
 
-Two control mutants of the sign-off draw survived the eleven runs before
-``latency``.
+One control mutant of the sign-off draw needs the ``latency`` run, because
+the other runs judge only data and order: ``command_busy`` stuck at 0 in the
+gate enable of the deblocking unit (``filter_busy`` in ``recon_deblock``).
+The gate then closes in two states in which only the command reader is busy.
 
-* ``command_busy`` stuck at 0 in the gate enable of the deblocking unit
-  (``filter_busy`` in ``recon_deblock``). The gate then closes while the
-  command reader holds only a TU or a pending group and waits for its
-  samples. The first sample beat, and the return beat that moves with it, is
-  taken one cycle later. Data and order do not change, and the other runs
-  judge only data and order. The ``latency`` run reaches this state at the
-  first luma TU of a group and fails with ``uncoded TU 30: first return beat
-  4 cycles after its prediction, 3 with the clock gates held open``.
-* ``component == COMP_Y`` stuck at 1 where the command reader sets
-  ``pending`` (``recon_deblock_command``). This mutant is equivalent for
-  every block-info sequence that keeps the beat order of the interface. The
-  flag is set when a luma TU command opens a group and cleared when the
-  group's first EDGE command is taken, and the mutant also sets it for a Cb
-  or Cr TU. By the beat-order rules every chroma TU follows the luma TU that
-  opened its group, and the EDGE beats of a group follow its last TU. The
-  flag is therefore already 1 whenever a chroma TU is taken, and setting it
-  again changes nothing. A TU command and an EDGE command are never taken in
-  the same cycle, so the order of the set and the clear does not matter. The
-  info decoder passes every TU to the deblocking unit in block-info order and
-  drops none. A core reset clears the flag with the rest of the unit, and the
-  upstream then restarts from a ``PICTURE`` beat. Only a component value of 3
-  or a chroma TU without its luma TU could tell the mutant apart, and neither
-  is a legal input. All twelve runs pass with the mutant.
+* The new group's edges are written (``filling``) and the engine has
+  finished the group before, but the head luma TU has not arrived. The TU
+  command is then taken one cycle late.
+* In the cycle after the head TU command is taken with the engine idle,
+  ``pending`` and ``group_free`` are set, but the group loads only at the
+  next edge. A sample offered in that cycle is refused, and the return beat
+  that leaves with it is one cycle late.
 
-A proof in ``tests/formal`` backs this argument, and ``make formal`` runs it
-(``FORMAL_BUILD``, by default ``build/formal``). The script derives the mutant
-from the RTL by changing that one condition, and fails if it does not find it
-exactly once. A miter holds the command reader and the mutant, both from a
-start of zeros with reset in the first cycle, and asserts that every output of
-the two is equal in every cycle.
+The held group heads of ``latency`` reach both states. The first moves the
+TU one cycle later, and at a lead of 5 the closed cycle of the second meets
+the first sample. The run then fails with ``uncoded TU 51: first return beat
+4 cycles after its prediction, 3 with the clock gates held open``. Both group
+heads of the first picture with that lead (TU 51 and TU 213) return one cycle
+late, and the other leads show no difference. The other eleven runs pass
+with this mutant.
 
-* The commands that the reader takes keep the beat order. After a reset the
-  first is a ``PICTURE``. Between groups a ``PICTURE``, a ``CTU`` or the luma
-  TU that opens a group may follow. A group is a luma TU of 8x8 or larger,
-  then a Cb and a Cr TU of half its size, then one, four or sixteen ``EDGE``
-  commands, or four 4x4 luma TUs in z-order, a 4x4 Cb and Cr TU and one
-  ``EDGE``.
-* Block positions, QP, flags, reset and the reader's other inputs
-  (``tu_pop``, ``engine_idle``, ``group_free``) are free.
-
-``abc pdr`` proves the miter in about 5 seconds. Without the beat-order
-assumption the same miter fails at step 4, where a 32x32 Cb TU is the first
-command after reset. A cover run under the assumption reaches a whole group
-of 4x4 TUs, the Cr TU of a 32x32 group and the last ``EDGE`` of a 16x16
-group, so the assumption leaves whole groups through. The script passes only
-on all three outcomes.
-
-The proof starts at the reader's command input. Between the block-info port
-and that input, the port buffer, the info decoder's queue and the deblocking
-unit's command queue keep the beat order and drop only ``SLICE`` beats and
-unknown kinds. That part rests on the RTL's queues and on the bench runs, and
-is not proved.

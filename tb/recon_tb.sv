@@ -19,6 +19,8 @@ module recon_tb;
   localparam int PARTIAL_CTU_CYCLES = 36765;     // 1080p60 at 1.125 GHz
   localparam real IDLE_WINDOW_NS = 20000.0;
   localparam longint UNCODED_GAP = 256;          // cycles before the prediction of an uncoded TU in the latency run
+  localparam int HEAD_LEAD_MIN = 4;              // fewest cycles from a held group head to its prediction
+  localparam int HEAD_LEAD_STEPS = 8;
   localparam int RETURN_STALL_LIMIT = 64;        // counted edges that an owed return beat may wait
 
   // REGISTER MAP
@@ -247,6 +249,7 @@ module recon_tb;
   longint tu_return_end_cycle [MAX_TUS];
   int blk_hold_tu;                               // luma TU whose first return beat holds the block-info stream
   int blk_prior_tu [MAX_BLK];                    // last TU beat ahead of a block-info beat, -1 for none
+  int tu_lead [MAX_TUS];                         // cycles from a held group head to its prediction, 0 for none
 
   // RETURN WAIT
   // The return_wait run holds its upstream on the return, picture by picture. With HOLD_TU every beat after a TU
@@ -428,10 +431,12 @@ module recon_tb;
     int side;
     int picture;
     logic [31:0] beat;
+    int heads;
     coef_position = 0;
     pred_position = 0;
     tu_count = 0;
     picture = 0;
+    heads = 0;
     for (int p = 0; p <= picture_count; p++) begin
       picture_tu_start[p] = 0;
     end
@@ -443,6 +448,7 @@ module recon_tb;
         if (i == picture_blk_start[p]) begin
           picture_tu_start[p] = tu_count;
           picture = p;
+          heads = 0;
         end
       end
       if (beat[31:28] != 4'd4) begin
@@ -467,6 +473,15 @@ module recon_tb;
       end
       tu_last_pred[tu_count] = pred_position - 1;
       tu_last_coef[tu_count] = -1;
+
+      // uncoded group heads, counted from each picture's start so that equal pictures get equal leads
+      tu_lead[tu_count] = 0;
+      if (!beat[6] && tu_count != picture_tu_start[picture] && beat[27:26] == 2'd0
+          && (beat[25:24] != 2'd0 || (!beat[20] && !beat[16]))) begin
+        tu_lead[tu_count] = HEAD_LEAD_MIN + heads % HEAD_LEAD_STEPS;
+        heads++;
+      end
+
       if (beat[6]) begin
         for (int k = 0; k < side * side / 4 && coef_position < MAX_COEF; k++) begin
           coef_owner[coef_position] = tu_count;
@@ -498,6 +513,18 @@ module recon_tb;
       return 1'b0;
     end
     return tu_coded[tu] || tu == 0 || cycle >= tu_return_end_cycle[tu - 1] + UNCODED_GAP;
+  endfunction
+
+  // The luma TU that opens an uncoded group is offered only tu_lead cycles ahead of its prediction. The deblocking
+  // unit has then finished the group before and holds only the new group's EDGE commands, and its clock gate must
+  // stay open until the group loads. The lead grows by one cycle from group to group, so that the first sample of
+  // some group arrives in the cycle in which its group loads. With a lead below HEAD_LEAD_MIN the TU would reach the
+  // reconstruction after its prediction in the first picture.
+  function automatic bit head_released(input int tu);
+    if (!run_latency || tu < 0 || tu_lead[tu] == 0) begin
+      return 1'b1;
+    end
+    return rec_index >= tu_first_pred[tu] && cycle + tu_lead[tu] >= tu_return_end_cycle[tu - 1] + UNCODED_GAP;
   endfunction
 
   // RETURN HOLDS
@@ -669,6 +696,9 @@ module recon_tb;
     // A luma TU beat holds back the beats after it, its chroma TUs and the next group's EDGE beats, until its first
     // return beat, so that the deblocking unit waits for its samples with nothing else to do.
     if (run_latency && blk_hold_tu >= 0 && rec_index <= tu_first_pred[blk_hold_tu]) begin
+      return 1'b0;
+    end
+    if (!head_released(blk_tu[blk_index])) begin
       return 1'b0;
     end
     if (blk_held(blk_index) || blk_slowed(blk_index)) begin

@@ -41,7 +41,7 @@ another run name it.
 | Bench on the RTL | every run passes | 16 of 16 items | full-12, 76cf46e |
 | Coverage of lines and branches | 90% each | 100% and 100% | full-12, 76cf46e |
 | Mutants | 26 of 30 and 14 of 20 caught | 30 of 30 and 19 of 20; the survivor (104) proved equivalent under the beat-order assumption (`make formal`) | full-12, 76cf46e |
-| Return bound with an upstream that waits on the return | 64 cycles an owed beat | miss: the return stops (`make return-wait`, see What is open) | 76cf46e |
+| Return bound with an upstream that waits on the return or slows the block info | 64 cycles an owed beat | 55, 47, 55 and 49 cycles (holds `free`, `tu`, `edge`, `slow`) | 4793d8f (`make return-wait`) |
 | Worst CTU, `bench_max_ctu_cycles` | at most 9,191 | 8,212 (ctu32, every TU coded, 12 multipliers) | full-12, 76cf46e |
 | Worst CTU scaled to 16 multipliers | at most 6,400 | 6,159 | full-12, 76cf46e |
 | Synthesized cells (ceiling 1.5 x 104,000) | at most 156,000 | 112,611 | full-12, 76cf46e |
@@ -96,7 +96,8 @@ Verilog and Python 3 with NumPy, all installed on the build machine.
 
 This runs `signoff run signoff/recon.toml --only lock,design,bench,coverage,mutants`,
 checks that the committed bench cases equal a fresh generation by the
-reference model, runs the four-state reset simulation, then synthesizes,
+reference model, runs the four-state reset simulation and `make return-wait`,
+then synthesizes,
 floorplans and places the block with scan, fails on an unconstrained
 endpoint, an unmatched constraint, an illegal macro or an unconnected supply,
 holds the placed design to the floorplan targets, and runs
@@ -113,7 +114,7 @@ needs and calls it.
 | `constraints/` | SDC of the functional and scan shift modes |
 | `flow/` | flow settings and Tcl hooks: synthesis, floorplan, macros, pins, grid, scan |
 | `scripts/` | own checks for what the sign-off command does not measure |
-| `signoff/` | sign-off configuration, the locked limits and the pending list |
+| `signoff/` | sign-off configuration and the locked limits |
 | `doc/` | plan, interface, micro-architecture, test plan, design review, integration notes |
 | `runs/` | run table and run records |
 
@@ -136,8 +137,7 @@ needs and calls it.
 | `make placed-cells`, `gating-share`, `clock-tree`, `power-ratio`, `four-state`, `scan-sim`, `check-floorplan` | the own checks; `DB=` names the database |
 | `make hold-cells DB=...` | hold cells by class: SRAM inputs, scan hops, functional paths |
 | `make regress` | the long regressions outside CI: a 3840x192 picture and a full 1920x1080 picture against the model |
-| `make formal` | the proof that control mutant 104 changes no output under the interface's beat order |
-| `make return-wait` | the bench's `return_wait` run with an upstream that offers everything (`free`), holds every beat after a TU until it has returned (`tu`), or holds a group's `EDGE` beats until its TUs have returned (`edge`); fails today (What is open) |
+| `make return-wait` | the bench's `return_wait` run with an upstream that offers everything (`free`), holds every beat after a TU until it has returned (`tu`), holds a group's `EDGE` beats until the group before has returned (`edge`), or offers each block-info beat 100 cycles after the one before (`slow`) |
 
 `make signoff` ran from a clean checkout of 918c9e2 with an empty build
 folder at 14 threads (full-12) in 2 hours 36 minutes: synthesis to detailed
@@ -192,20 +192,8 @@ record, and doc/release.rst keeps its section.
 
 ## What is open
 
-`signoff/pending` holds one row of the project's own, `return_wait`:
+No item is pending.
 
-- The return bound fails for an upstream that holds its later beats until a
-  TU has returned, as intra prediction may. With the block-info beats after
-  a TU held (`EDGE` beats among them), a 32x32 luma TU returns 34 of its 128
-  beats and stops for good, a 16x16 TU 18 of 32, and a 4x4 group's Cr TU
-  none (`make return-wait`). Each return beat leaves only with its copy into
-  the deblocking unit, whose 8-row strip and 2-entry sample queue drain only
-  as the group's windows run, and those start at the group's `EDGE` beats.
-  A mend must hold a whole group (up to 1,536 samples, 12,288 bits) ahead of
-  the windows. No macro has that room spare, and in flops it would take the
-  core from 54% to about 62% utilization, so that the 54% floorplan and the
-  52,000 um2 die goal could not both hold. The interface states the
-  condition under which the bound holds.
 - Setup after placement (-84 ps with ideal clocks, place-6) is worse than
   the plan's -44 ps; global route and the ECO close it.
 - An RTL change that would register the deblocking engine's write selects a
