@@ -215,10 +215,11 @@ liberty-ports:
 # SIGNOFF_RECORD=1 writes the run's figures to runs/signoff.csv. ECO=0 signs off the routed database
 # without the timing ECO, and LAYOUT=0 the GDS that the stage targets left, without a rebuild.
 ECO ?= 1
+ECO_ROUNDS ?= 2
 LAYOUT ?= 1
 
 signoff:
-	LAYOUT=$(LAYOUT) ECO=$(ECO) VARIANT=$(VARIANT) NUM_CORES=$(NUM_CORES) SIGNOFF_CONFIG=$(SIGNOFF_CONFIG) SIGNOFF_RECORD=$(SIGNOFF_RECORD) scripts/signoff_full.sh
+	LAYOUT=$(LAYOUT) ECO=$(ECO) ECO_ROUNDS=$(ECO_ROUNDS) VARIANT=$(VARIANT) NUM_CORES=$(NUM_CORES) SIGNOFF_CONFIG=$(SIGNOFF_CONFIG) SIGNOFF_RECORD=$(SIGNOFF_RECORD) scripts/signoff_full.sh
 
 # REFERENCE MODEL
 cases:

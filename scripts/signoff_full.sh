@@ -34,17 +34,24 @@ make_target() {
 
 # LAYOUT TO GDS
 # The timing ECO reads the routed database of VARIANT with its own extraction and writes the routed
-# database of VARIANT_eco, which is finished, streamed and signed off. ECO=0 signs off VARIANT as
-# routed. ORFS's finish target streams the GDS as well; the stage is run again on its own when a
+# database of VARIANT_eco. ECO_ROUNDS=2 (the default) runs it again on that database as VARIANT_eco2,
+# because the ECO's own routes can cost setup slack; the last round is finished, streamed and signed
+# off. ECO=0 signs off VARIANT as routed. ORFS's finish target streams the GDS as well; the stage is run again on its own when a
 # finish left no GDS behind.
 # LAYOUT=0 signs off the GDS that the stage targets left in VARIANT, without a rebuild.
 if [ "${LAYOUT:-1}" = 0 ]; then
   :
 elif [ "${ECO:-1}" = 1 ]; then
   step route make_target route
-  step extract make_target stage-extract ECO_FROM="$variant"
-  step eco make_target stage-eco VARIANT="${variant}_eco" ECO_FROM="$variant"
-  variant=${variant}_eco
+  from=$variant
+  for round in $(seq 1 "${ECO_ROUNDS:-2}"); do
+    to=${variant}_eco
+    [ "$round" -eq 1 ] || to=${variant}_eco$round
+    step "extract$round" make_target stage-extract ECO_FROM="$from"
+    step "eco$round" make_target stage-eco VARIANT="$to" ECO_FROM="$from"
+    from=$to
+  done
+  variant=$from
   step finish make_target stage-finish
 else
   step finish make_target finish
@@ -106,7 +113,7 @@ own_step power-ratio make_target power-ratio POWER_NETLIST="$results/6_final.v" 
 own_step scan-sim make_target scan-sim DB="$final_db"
 floorplan_db=$results/2_floorplan.odb
 if [ ! -s "$floorplan_db" ]; then
-  floorplan_db=$root/build/flow/results/asap7/recon/${variant%_eco}/2_floorplan.odb
+  floorplan_db=$root/build/flow/results/asap7/recon/${variant%%_eco*}/2_floorplan.odb
 fi
 own_step check-floorplan make_target check-floorplan DB="$final_db" FLOORPLAN_DB="$floorplan_db"
 
