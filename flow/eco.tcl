@@ -43,14 +43,16 @@ global_route -start_incremental
 
 # Clock nets with a slow edge at their far sinks get a copy of their driver (flow/clock_split.tcl).
 set split_nets [split_clock_nets $::env(ECO_CLOCK_SPLIT_SLEW)]
+
+# Removing the fillers and starting the incremental route leave the estimator with nets to update,
+# split or not, and the repairs refuse to start on that (EST-0104). The parasitics are made again as
+# above: new nets from placement, the rest from the extraction, where a split net keeps the wire that
+# led to its moved sinks (pessimistic).
+estimate_parasitics -placement
+read_spef_flat $::env(ECO_SPEF_SLOW) -corner slow
+read_spef_flat $::env(ECO_SPEF_FAST) -corner fast
+require_annotation
 if {[llength $split_nets] > 0} {
-  # The edits leave the estimator with nets to update, and the repairs refuse to start on that
-  # (EST-0104). The parasitics are made again as above: new nets from placement, the rest from the
-  # extraction, where a split net keeps the wire that led to its moved sinks (pessimistic).
-  estimate_parasitics -placement
-  read_spef_flat $::env(ECO_SPEF_SLOW) -corner slow
-  read_spef_flat $::env(ECO_SPEF_FAST) -corner fast
-  require_annotation
   report_clock_slews 5
 }
 
