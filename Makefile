@@ -80,6 +80,8 @@ ECO_SETUP_MARGIN ?= 8
 ECO_HOLD_MARGIN ?= 4
 # percent below the slew and capacitance limits
 ECO_SLEW_MARGIN ?= 10
+# 0 leaves the leakage pass and the slew pass after it out of the ECO
+ECO_LEAKAGE ?= 1
 # ps at the slow corner, where full-7's clock pins were 4 to 10% over TT, against 60 ps at TT (flow/clock_split.tcl)
 ECO_CLOCK_SPLIT_SLEW ?= 60
 
@@ -105,7 +107,8 @@ stage-eco: $(TECH_LEF)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	  ECO_SPEF_SLOW=$(abspath $(ECO_PARASITICS))/SS.spef ECO_SPEF_FAST=$(abspath $(ECO_PARASITICS))/FF.spef \
 	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-	  ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CLOCK_SPLIT_SLEW=$(ECO_CLOCK_SPLIT_SLEW) SLEW_SWAP_MARGIN=$(SLEW_SWAP_MARGIN)
+	  ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CLOCK_SPLIT_SLEW=$(ECO_CLOCK_SPLIT_SLEW) SLEW_SWAP_MARGIN=$(SLEW_SWAP_MARGIN) \
+	  ECO_LEAKAGE=$(ECO_LEAKAGE)
 	test -s $(RESULTS)/5_route.odb
 
 # The slew pass of flow/slew_swap.tcl alone, on the routed database of an ECO variant that was written

@@ -233,12 +233,16 @@ slew_swap_run $::env(RESULTS_DIR)/5_4_eco_slew.spef
 
 # LEAKAGE
 # Threshold swaps to slower flavours where slack allows, on the same parasitics (flow/leakage_swap.tcl).
-source [file join $recon_flow leakage_swap.tcl]
-leakage_swap_run $::env(RESULTS_DIR)/5_4_eco_slew.spef
+# A later ECO round leaves it out (ECO_LEAKAGE=0): it only repairs timing, and on full-13 the pass of
+# the second round ended 0.1 ps below the setup slack it started from, which the pass refuses.
+if {$::env(ECO_LEAKAGE)} {
+  source [file join $recon_flow leakage_swap.tcl]
+  leakage_swap_run $::env(RESULTS_DIR)/5_4_eco_slew.spef
 
-# A slower driver can still leave a pin over the slew limit (11 pins of up to 344 ps at SS on
-# full-12), so the slew pass runs once more on the swapped design.
-slew_swap_run $::env(RESULTS_DIR)/5_4_eco_slew_leakage.spef
+  # A slower driver can still leave a pin over the slew limit (11 pins of up to 344 ps at SS on
+  # full-12), so the slew pass runs once more on the swapped design.
+  slew_swap_run $::env(RESULTS_DIR)/5_4_eco_slew_leakage.spef
+}
 
 # FILL AND SUPPLY
 filler_placement $::env(FILL_CELLS)

@@ -35,8 +35,8 @@ make_target() {
 # LAYOUT TO GDS
 # The timing ECO reads the routed database of VARIANT with its own extraction and writes the routed
 # database of VARIANT_eco. ECO_ROUNDS=2 (the default) runs it again on that database as VARIANT_eco2,
-# because the ECO's own routes can cost setup slack; the last round is finished, streamed and signed
-# off. ECO=0 signs off VARIANT as routed. ORFS's finish target streams the GDS as well; the stage is run again on its own when a
+# without the leakage pass, because the ECO's own routes can cost setup slack; the last round is
+# finished, streamed and signed off. ECO=0 signs off VARIANT as routed. ORFS's finish target streams the GDS as well; the stage is run again on its own when a
 # finish left no GDS behind.
 # LAYOUT=0 signs off the GDS that the stage targets left in VARIANT, without a rebuild.
 if [ "${LAYOUT:-1}" = 0 ]; then
@@ -46,9 +46,13 @@ elif [ "${ECO:-1}" = 1 ]; then
   from=$variant
   for round in $(seq 1 "${ECO_ROUNDS:-2}"); do
     to=${variant}_eco
-    [ "$round" -eq 1 ] || to=${variant}_eco$round
+    leakage=1
+    if [ "$round" -gt 1 ]; then
+      to=${variant}_eco$round
+      leakage=0
+    fi
     step "extract$round" make_target stage-extract ECO_FROM="$from"
-    step "eco$round" make_target stage-eco VARIANT="$to" ECO_FROM="$from"
+    step "eco$round" make_target stage-eco VARIANT="$to" ECO_FROM="$from" ECO_LEAKAGE=$leakage
     from=$to
   done
   variant=$from
