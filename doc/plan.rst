@@ -533,8 +533,8 @@ We judge the idle and 1080p60 ratios at SS (0.63 V, 100 C), where every
 target of the specification stands. There leakage is about seven times that
 at TT, and it dominates idle. The timing ECO's leakage pass therefore moves every
 cell off the clock network that has the setup slack to a slower threshold
-flavour. On full-12 idle is 13.38% of full load at SS and 1080p60 28.09%
-(6.49% and 23.00% at TT).
+flavour. On full-13 idle is 13.40% of full load at SS and 1080p60 28.16%
+(6.44% and 23.00% at TT).
 
 * At least 90% of flops sit behind a clock gate. The first estimate was about
   10,000 flops with about 100 ungated. On full-8, 99.47% of 18,775 flops are
@@ -626,7 +626,9 @@ gave the same figures. full-11, the clean-checkout run of release 1.1,
 rebuilt full-10's routed database exactly and added the slew pass. full-12
 is the layout of the 30-step transform schedule with the leakage pass, whose
 netlist of 112,611 cells replaces the frozen one of 111,079; the placed-cell
-budget is kept as derived from the latter.
+budget is kept as derived from the latter. full-13 is the layout of the
+block-info order with the ``EDGE`` beats ahead of each group's TUs (113,487
+cells), with two timing ECO rounds.
 
 ================================= ============= ================ ================= ==========================
 Figure                            Limit         Plan estimate    Measured          Run
@@ -638,27 +640,27 @@ Worst CTU scaled to 16 mult.      6,400         5,948            6,159          
 Latency by TU size, 4/8/16/32     none          see Throughput   32/56/171/1,044   ``latency``
 Synthesized cells at 16 mult.     156,000       54,000           133,641           synth-1
 Synthesized cells at 12 mult.     156,000       54,000           111,079           full-5 synthesis
-Placed cells                      116,656       111,079 + 5,577  114,729           full-12, own script
+Placed cells                      116,656       111,079 + 5,577  116,195           full-13, own script
 Core utilization after placement  54% start     53.7%            55.6%             full-8
 Insertion delay, core_clk         350 ps        330 ps           380.3 ps          full-8, own script
 Skew, all sinks, core_clk         80 ps         40 ps            98.6 ps           full-8, own script
-Insertion delay, core_clk, tree 4 350 ps        340 ps           336.8 ps          full-12, own script
-Skew, all sinks, core_clk, tree 4 80 ps         40 ps            69.1 ps           full-12, own script
-Insertion delay, axi_clk, tree 4  350 ps        —                293.5 ps          full-12, own script
-Skew, all sinks, axi_clk, tree 4  80 ps         —                16.5 ps           full-12, own script
+Insertion delay, core_clk, tree 4 350 ps        340 ps           354.1 ps          full-13, own script
+Skew, all sinks, core_clk, tree 4 80 ps         40 ps            93.6 ps           full-13, own script
+Insertion delay, axi_clk, tree 4  350 ps        —                291.4 ps          full-13, own script
+Skew, all sinks, axi_clk, tree 4  80 ps         —                13.4 ps           full-13, own script
 Port registers about the mean     44 ps         —                -17.2 to +21.5 ps full-11, core_clk
 Setup WNS, func, SS, placed       -44 ps        —                -202 ps           place-5, ideal clocks
 Hold WNS, func, FF and SS         0 or better   —                +2.9 ps           cts-4, placement wires
 Setup WNS, func, SS, global route 0             —                +15.6 ps          full-10, route estimate
 Hold WNS, func, FF, global route  0 or better   —                +6.2 ps           full-10, route estimate
-Clock-gated flops                 90% at least  about 99%        99.48%            full-12, own script
-SLVT share                        32% at most   —                5.41%             full-12, own script
+Clock-gated flops                 90% at least  about 99%        99.49%            full-13, own script
+SLVT share                        32% at most   —                5.53%             full-13, own script
 Full-load power, standard cells   none          40 to 80 mW      18.4 mW (est.)    full-1 tree netlist
-Setup WNS, func, SS, sign-off     0             —                +5.1 ps           full-12, ``signoff``
-Hold WNS, func and shift, FF      0 or better   —                +5.5 ps           full-12, ``signoff``
-Idle power / full load, SS        15%           —                13.38%            full-12, own script
-1080p60 power / full load, SS     40%           22% to 30%       28.09%            full-12, own script
-Static IR drop                    3% a rail     —                1.60%             full-12, ``signoff``
-Scan shift, 8 chains              pass          —                pass              full-12, own script
+Setup WNS, func, SS, sign-off     0             —                +2.3 ps           full-13, ``signoff``
+Hold WNS, func and shift, FF      0 or better   —                +4.7 ps           full-13, ``signoff``
+Idle power / full load, SS        15%           —                13.40%            full-13, own script
+1080p60 power / full load, SS     40%           22% to 30%       28.16%            full-13, own script
+Static IR drop                    3% a rail     —                2.41%             full-13, ``signoff``
+Scan shift, 8 chains              pass          —                pass              full-13, own script
 Four-state reset                  pass          —                pass              own script
 ================================= ============= ================ ================= ==========================

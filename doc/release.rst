@@ -2,6 +2,67 @@
 Releases of recon
 =================
 
+Release 1.3
+===========
+
+Release 1.3 is commit f764eef. The repository carries no tag for it. A TU
+group's ``EDGE`` beats come ahead of its TUs, and the deblocking unit keeps
+the edge table of the next group beside the one that it runs, so the return
+of a TU needs no block-info beat that follows the TU. An upstream may hold
+every later beat until a TU has returned, and ``make return-wait`` checks the
+64-cycle bound for four such upstreams. The timing ECO runs twice in ``make
+signoff``, the second round without the leakage pass. The database is that
+of run full-13 (record in runs/full-13.rst), and the hand-off views are the
+ones that run wrote to ``build/views/``.
+
+The block is signed off by the sign-off command at level ``recon`` in both
+modes (``SIGNOFF PASS recon: 27 passed``): setup +2.3 ps at SS, hold +4.7 ps
+at FF, idle 13.40% and 1080p60 28.16% of full load at SS. Every own script
+passes except the clock tree script: ``core_clk`` has 354.1 ps of insertion
+and 93.6 ps of skew, against the specification's 350 ps and 80 ps, and
+``axi_clk`` 291.4 ps and 13.4 ps. The pending list holds that miss as the
+project's own row ``clock_tree``.
+
+What was run for release 1.3
+----------------------------
+
+* ``make signoff NUM_CORES=12 SIGNOFF_RECORD=1`` from a clean clone of
+  43a9f06 with an empty build folder, moved forward by fast-forward to
+  7f3640e during the tree stage (bench, documents and the ``ci`` target
+  only). Synthesis to detailed route and the first timing ECO ran as
+  scripted. The first ECO's own routes left setup at -12.7 ps, so the run was
+  stopped there, and the clone was moved forward to e33f831, 824cd48 and
+  f764eef, which change only the ECO steps.
+* The second ECO round by ``make stage-extract ECO_FROM=base_eco`` and
+  ``make stage-eco VARIANT=base_eco2 ECO_FROM=base_eco ECO_LEAKAGE=0``, then
+  ``make stage-finish`` and ``make stage-gds`` on ``base_eco2``. These are
+  the steps that ``make signoff`` of f764eef runs after the first round.
+* ``make signoff LAYOUT=0 VARIANT=base_eco2 NUM_CORES=12 SIGNOFF_RECORD=1``
+  on that database: ``SIGNOFF PASS recon: 27 passed; not applicable: lock,
+  frozen, antenna, rebuilt, levels, faults, record``. The lock is not
+  applicable in the clone, which has no locked copy beside it; the same
+  check passes in the project's own checkout. Placed cells, gated flops,
+  four-state, power ratios, scan shift, floorplan and views passed, and the
+  clock tree script failed, so the step summary reads ``FULL SIGN-OFF FAIL:
+  1 of 9 steps failed``. The record check wrote 27 figures to
+  ``runs/signoff.csv``.
+* ``.ci/run`` on a clean clone of f764eef with an empty home folder, at
+  ``nice 19`` beside the run: pass. The later commits change only documents
+  and run records.
+* ``make return-wait`` (free, tu, edge and slow: longest owed wait 55, 47,
+  55 and 49 cycles) and ``make regress`` (wide_rows 867,819 cycles, full_hd
+  2,462,833) on the RTL of the release: pass.
+
+What was not run for release 1.3
+--------------------------------
+
+* A clean-checkout ``make signoff`` of f764eef in one piece. Its steps ran as
+  listed above, in the same order and with the same inputs.
+* ``signoff run --release`` on the release database.
+* DRC outside the sampled windows.
+* The SRAM macros were checked through their abstract views and
+  typical-only timing models alone.
+
 Release 1.2
 ===========
 

@@ -124,7 +124,7 @@ the two cases.
   committed and the beat files exist in the build folder alone.
 
 Both runs match the model in every beat: 138,240 and 388,800 return beats,
-184,704 and 520,560 output beats. They take 867,537 and 2,462,027 cycles,
+184,704 and 520,560 output beats. They take 867,819 and 2,462,833 cycles,
 about 4,820 cycles a CTU. Both pass, and their longest return stalls are 43
 and 55 edges (see Return stall). With one
 sample bit of output beat 150,000 of ``wide_rows`` changed, the run stops with
