@@ -52,13 +52,17 @@ What was run for release 1.3
 * ``make return-wait`` (free, tu, edge and slow: longest owed wait 55, 47,
   55 and 49 cycles) and ``make regress`` (wide_rows 867,819 cycles, full_hd
   2,462,833) on the RTL of the release: pass.
+* ``signoff run signoff/recon.toml -D variant=base_eco2 --release`` in the
+  same clone after the run, moved forward to 2959cf6 (documents and the
+  recorded figures only): ``SIGNOFF PASS recon: 28 passed; not applicable:
+  lock, frozen, antenna, rebuilt, levels, faults``. The record check compared
+  the run's figures with ``runs/signoff.csv`` (29 of 29).
 
 What was not run for release 1.3
 --------------------------------
 
 * A clean-checkout ``make signoff`` of f764eef in one piece. Its steps ran as
   listed above, in the same order and with the same inputs.
-* ``signoff run --release`` on the release database.
 * DRC outside the sampled windows.
 * The SRAM macros were checked through their abstract views and
   typical-only timing models alone.

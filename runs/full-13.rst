@@ -101,6 +101,10 @@ run went from 03:14 to 03:47 UTC::
 The lock check is not applicable in the clone, which has no locked copy
 beside it. In the project's checkout it passes (``signoff run --only lock``).
 
+``signoff run signoff/recon.toml -D variant=base_eco2 --release`` in the same
+clone, moved forward to 2959cf6, gave ``SIGNOFF PASS recon: 28 passed``, its
+record check comparing 29 of 29 figures with ``runs/signoff.csv``.
+
 The clock tree misses
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -163,7 +167,6 @@ What was not run
   are the ones it runs, on the same inputs, but the first round ran from the
   ECO script of 7f3640e. For a round that splits a clock net, as the first
   did, the script of f764eef runs the same commands.
-* ``signoff run --release`` on this database.
 * A clock tree run that meets 350 ps and 80 ps on this netlist.
 * DRC outside the sampled windows.
 

@@ -159,10 +159,12 @@ In short:
   `make stage-eco`, then `stage-finish` and `stage-gds`; `make signoff
   LAYOUT=0` on the result (SIGNOFF PASS; every own check passing except the
   clock tree script, so the step summary reads FULL SIGN-OFF FAIL);
-  `.ci/run` on a clean clone of f764eef (pass); `make return-wait` and
-  `make regress` on the RTL (pass);
-- not run: a clean-checkout `make signoff` of f764eef in one piece;
-  `signoff run --release`; DRC outside the sampled windows.
+  `signoff run --release` on that database (`SIGNOFF PASS recon: 28
+  passed`, the record check comparing 29 of 29 figures with
+  `runs/signoff.csv`); `.ci/run` on a clean clone of f764eef (pass);
+  `make return-wait` and `make regress` on the RTL (pass);
+- not run: a clean-checkout `make signoff` of f764eef in one piece; DRC
+  outside the sampled windows.
 
 ## Release 1.2
 
